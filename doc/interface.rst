@@ -27,7 +27,7 @@ Ports
      - in
      - 1
      -
-     - shadow clock, ``clk_core`` delayed by 1.2 ns
+     - shadow clock, ``clk_core`` delayed by 1.2 ns, 50% duty cycle
    * - ``clk_fabric``
      - in
      - 1
@@ -118,7 +118,7 @@ While the domain is in reset, ``mem_req_valid`` and ``mem_rsp_ready`` are low, s
 
 A reset discards every partial packet on both channels, every request not yet sent and every response not yet delivered to a core. The memory controller's link port is reset by the same ``rst_core_n`` and must discard its own partial packets and pending responses, so that the first beat on each channel after reset is a header.
 
-After reset each core runs from address ``0x0000_0000``. Both caches are enabled, and they are invalidated during the first 64 cycles, while the core waits. The register file, the program counter's history and the caches' SRAM contents are not initialized, so software must not read a register before writing it. The error counters, thresholds, injection and status registers are cleared.
+After reset each core runs from address ``0x0000_0000``. Both caches are enabled, and they are invalidated during the first 64 cycles, while the core waits. The register file and the caches' SRAM contents are not initialized, so software must not read a register before writing it. The error counters, thresholds, injection and status registers are cleared.
 
 Memory link
 -----------
@@ -318,7 +318,7 @@ A write of ``INJECT`` arms one fault in core ``c``. Its fields:
    * - 9
      - bit 0 of one copy (``field`` bits 1:0 select it) of triplicated register ``field`` bits 7:2 of the core
    * - 10
-     - bit 0 of one copy (``field`` bits 1:0) of triplicated register ``field`` bits 7:2 of the shared unit's part for core ``c``
+     - bit 0 of one copy (``field`` bits 1:0) of triplicated register ``field`` bits 7:2 of the shared unit's part for core ``c``; registers of the shared unit that serve every core, and the reset registers, are reached with ``c`` = 0
 
 The plan lists the protected fields and the triplicated registers with their indices. An index beyond the list, and copy 4 with ``field`` 0, arm nothing that fires.
 
@@ -399,4 +399,4 @@ Pass-through
 Scan
 ----
 
-With ``scan_en`` high every register of the cluster shifts from ``scan_in[k]`` to ``scan_out[k]`` along chain ``k`` at each rising edge of its clock, and all clocks run at 25 MHz. The chains and their lengths are listed in the plan. Until they are stitched, ``scan_out`` is low and ``scan_in`` is unused.
+With ``scan_en`` high every register of the cluster shifts from ``scan_in[k]`` to ``scan_out[k]`` along chain ``k`` at each active edge of its clock (the falling edge of ``clk_shadow`` for the chain of error sample registers), and all clocks run at 25 MHz. The chains and their lengths are listed in the plan. Until they are stitched, ``scan_out`` is low and ``scan_in`` is unused.
