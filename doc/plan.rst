@@ -1,0 +1,562 @@
+Monywa-CPU cluster
+==================
+
+Monywa-CPU is the processor subsystem of a radiation-tolerant satellite controller, built on IHP SG13G2. The block ``monywa_cluster`` contains two RV32IM cores, each with a 4 KB instruction cache and a 4 KB write-through data cache, a shared unit that connects both cores to the memory controller over one 64-bit link, and the 144-bit pass-through path of the packet I/O block. The cores run at 125 MHz on ``clk_core`` (8.0 ns). Every register between pipeline stages, and every other piece of core state that the pipeline reads, is compared with a shadow copy taken 1.2 ns later on ``clk_shadow``. A mismatch freezes the core for one cycle, restores every stage from a one-deep history under SEC-DED and executes the lost cycle again. A detected error costs exactly three cycles.
+
+The detection and replay scheme follows "Organic Computing at the System on Chip Level" (Bouajila et al.), sections III and IV. What is seen at the ports is specified in the Interface document. Pin sides, port budgets and the rules that the chip must follow are in the Integration notes. The faults found in this plan, with their fixes, are listed in the Design review.
+
+The block is implemented flat as one level with one sign-off configuration and one clock tree build, which is the simplest way to hold the 1.2 ns shadow phase at every register. The sizing parameter ``NUM_CORES`` is 2, and its accepted range is 1 to 3. The floorplan below holds for 2 only, and any other value needs a new floorplan and another review.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Contents
+     - Estimate (cells)
+   * - ``monywa_cluster``
+     - top level: cores, shared unit, pass-through, port and reset registers
+     -
+   * - ``core`` (2 instances)
+     - one core with its two caches and its ``core_link``
+     - 45,000 to 55,000 each
+   * - ``core_fetch``, ``core_decode``, ``core_execute``, ``core_memory``, ``core_writeback``
+     - the five pipeline stages
+     -
+   * - ``regfile``
+     - 31 registers of 32 data and 7 check bits, two read ports, one write port
+     - 4,500
+   * - ``multiplier``
+     - two stages, partial products to carry-save in X, final add in M
+     - 5,000
+   * - ``divider``
+     - iterative, 34 cycles a division
+     - 1,000
+   * - ``core_csr``
+     - machine-mode CSRs, traps and interrupts
+     - 1,500
+   * - ``icache``, ``dcache``
+     - tag check, way select, refill, SEC-DED and parity, the store pending register (data cache)
+     - 2,500 each
+   * - ``stage_register``
+     - one protected field: main, shadow, comparator, history with SEC-DED, restore input
+     - about 13 a bit
+   * - ``rollback_control``
+     - error OR, error sample, freeze and restore sequencing, triplicated
+     - 150
+   * - ``core_link``
+     - request and response buffers between a core and the shared unit
+     - 1,500
+   * - ``cluster_link``
+     - arbiter, packet framing, configuration decoder and registers, error counters, alarms, injection
+     - 3,000
+   * - ``link_port``
+     - port registers of the memory link and the two-entry request output stage
+     -
+   * - ``reset_control``
+     - the triplicated reset registers of ``clk_core`` and ``clk_shadow`` and their votes
+     -
+   * - ``fabric_pipe``
+     - two 144-bit stages on ``clk_fabric``
+     - 300
+   * - ``tmr_register``
+     - three copies, majority vote, voted feedback, one injection point a copy
+     -
+   * - ``secded_encode``, ``secded_decode``
+     - Hsiao code, 7 check bits for 32 data bits
+     -
+   * - ``sram_512x64``, ``sram_512x16``, ``sram_64x64``, ``clock_gate``
+     - wrappers of ``RM_IHPSG13_1P_512x64_c2_bm_bist``, ``RM_IHPSG13_1P_512x16_c2_bm_bist``, ``RM_IHPSG13_1P_64x64_c2_bm_bist`` and ``sg13g2_slgcp_1``
+     -
+
+The estimates are replaced by the first full synthesis, whose count per unit is kept in the run records. The derivation of the sizes is under Derived sizes below.
+
+Pipeline
+--------
+
+Each core is a five-stage pipeline followed by a write-back register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+     - Registered at its end
+   * - F
+     - the instruction cache's data, check and tag SRAMs read the fetch address that they latched at the start of F
+     - both ways' raw words and check bits, the raw tag entry, PC
+   * - D
+     - tag compare, way select, decode, register read, SEC-DED syndromes of the instruction and the operands, hazards
+     - operands, immediate, control
+   * - X
+     - bypass, ALU, shifter, branch resolution and redirect, multiplier partial products to carry-save, divider step, load and store address
+     - result, carry-save pair, store data
+   * - M
+     - the data cache's data, check and tag SRAMs read, multiplier final add
+     - both ways' raw words and check bits, the raw tag entry, the store pending register's word and address match as they stood at the read, result
+   * - W
+     - tag compare, way select, merge of pending store data, load SEC-DED syndrome, alignment and sign extension
+     - write-back register
+
+The register file is written from the write-back register at the edge that ends the cycle after W. The outputs of X, M and W and the write-back register bypass into X, and a register-file write is seen by a read in D in the same cycle. A taken branch or jump costs two cycles because branches resolve in X. A load or a multiply followed by a use of its result costs one cycle, and a division 34. A non-zero SEC-DED syndrome in an operand or a cache word stalls its stage for one correction cycle, and the corrected word is written back. Peak throughput is one instruction per cycle per core for independent instructions that hit.
+
+Every SRAM output goes into a register with only the restore input in between, because the 512x64 macro's clock-to-output leaves about 0.35 ns of the cycle (see Timing budgets). The next fetch address and the data cache's read address are computed in the cycle before the SRAM latches them. F and M register the raw tag entry, and D and W compare it.
+
+The store pending register holds one store between its tag check in W and its write into the data SRAM. A load that reads a word which the pending register holds gets the pending data merged in W, from the word and address match that M registered with the SRAM output. When a refill writes a set that the instruction held in M has already read, M repeats its read before it moves on. The store pending register drains before a refill's first write.
+
+Detection and rollback
+----------------------
+
+Protected state
+~~~~~~~~~~~~~~~
+
+Every register between stages is a ``stage_register``, and so is every other piece of core state that the pipeline reads: PC, CSRs, divider state, cache controller state and the store pending register, the core's own pointers into ``core_link`` and its reservation count, the interrupt registers, the SRAM request and last-read registers, and the write-back register. A ``stage_register`` has three copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Clock
+     - D input
+     - Function
+   * - main
+     - ``clk_core``, gated per stage bank
+     - stage logic, or the corrected history while the freeze flag is set
+     - drives the logic
+   * - shadow
+     - ``clk_shadow``, gated per bank with the main bank's enable latched 1.2 ns later
+     - the main copy's D input
+     - compared with the main copy
+   * - history
+     - ``clk_core``, its gate opens one cycle after the main copy's
+     - the main copy's output, with 7 check bits for each 32 bits
+     - the main copy's value after the previous core edge, the source of a restore
+
+Each bit's comparator is an XOR of the main and shadow outputs. The comparators of a core are ORed into one error signal. That signal is sampled once per cycle, on the falling edge of ``clk_shadow``, by a triplicated register in ``rollback_control``. The sample point is therefore 5.2 ns after the core edge and 4.0 ns after the shadow edge. Every freeze control of a core comes from the voted sample, so all banks of the core freeze at the same edge.
+
+Rollback sequence
+~~~~~~~~~~~~~~~~~
+
+Suppose that the registers captured at core edge j mismatch, through an upset of a main or shadow copy, a transient caught by one copy only, or a path that reached the main copy late. The sample taken at j + 5.2 ns is then set, and the core goes through the edges below. V(k) is the value that a main copy holds after edge k.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Main copies
+     - Shadow copies
+     - History copies
+     - Cache SRAMs
+     - Register file
+     - ``core_link``, core side
+   * - j
+     - capture V(j)
+     - capture the same D 1.2 ns later
+     - capture V(j-1)
+     - access as the pipeline requests, last-read register loaded at each read
+     - written from the write-back register
+     - written as requested
+   * - j+1, freeze
+     - not clocked, freeze flag set
+     - not clocked
+     - not clocked
+     - MEN and WEN low, output held
+     - not written
+     - not written, pointers held, one error event sent
+   * - j+2, restore
+     - take the corrected history, V(j-1)
+     - take the same value 1.2 ns later
+     - not clocked
+     - read the address that the last-read register held after edge j-1, WEN low
+     - not written
+     - not written
+   * - j+3, resume
+     - capture V(j) again
+     - capture the same D 1.2 ns later
+     - capture V(j-1)
+     - repeat the access of edge j
+     - repeat the write of edge j
+     - repeat the write of edge j
+
+The sample disables every clock gate of the main, shadow and history banks, the register-file write, every ``core_link`` write by the core and the MEN and WEN of every cache SRAM before edge j+1. At edge j+1 a registered freeze flag is set, and at edge j+2 it selects the corrected history into every main copy. The shadow copies take the same value at the following shadow edge, because they share the D input. The comparators are masked for the cycle between j+1 and j+2, so the sample taken at j+1 + 5.2 ns is ignored. The sample taken at j+2 + 5.2 ns checks the restored state. Each SRAM reads at edge j+2 the address that its last-read register held after edge j-1, which is the value restored into that register at the same edge. Its output is then what it was between edges j-1 and j, whether or not the SRAM read at edge j-1.
+
+A detected error therefore costs exactly three cycles wherever it occurs, and the values of edge j are captured again at edge j+3. The reference scheme costs two cycles because it feeds the history registers straight into the stage logic. Restoring into the main copies costs one cycle more, but it keeps the restore multiplexer off the logic paths and lets every SRAM repeat its read at the same edge.
+
+A mismatch in the restored state, sampled at j+2 + 5.2 ns, makes edge j+3 a freeze edge, and the sequence restarts from the same history, which has not been loaded since edge j. Each freeze sends one error event to the shared unit, which counts it. A history word with a double-bit error cannot be restored. The core then stops, and the shared unit reports it as the Interface document states.
+
+Writes into storage without a shadow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cache SRAMs, the register file and the core's side of ``core_link`` have no shadow. Every write into them takes its address, data and enables straight from ``stage_register`` main outputs, gated only by the sampled error and the freeze flag. None of them is written at a freeze or a restore edge, and a write that is repeated after a rollback writes the same value at the same address. Every cache SRAM write comes from the store pending register or from the refill registers. A read of a word that the pending register holds merges the pending data, so a read repeated after the write returns what the original read returned. Reads may take their address from logic, because the SRAM request register captures the same net at the same edge, and a transient on that net makes its copies disagree. The word address is folded into the data check bits and the set index into the tag parity, so an access to the wrong word or the wrong set is detected.
+
+``core_link`` is split at the rollback boundary. The core's request write pointer, response read pointer and reservation count are ``stage_register`` fields and roll back. The shared unit's side (request read pointer, response write pointer and buffer entries) is never frozen or restored. Its pointers are triplicated, and its response entries carry the check bits that the shared unit computes from its response input register. Because the code is linear, the refill folds the word address into those check bits with an XOR of the address term before it stores them in the check macro, and no check bit is computed again from the data. The shared unit reads a request entry only after the history copy of the core's write pointer has passed it, and starts a packet only when all of its beats are visible. A response entry is freed only after the history copy of the core's read pointer has passed it. A rollback therefore neither repeats nor loses a link transfer.
+
+Residual detection window
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An upset of a main copy is detected only if its mismatch reaches the error sample register before the sample point. From the sample point to the next core edge, 2.8 ns of the 8.0 ns cycle (35%), an upset of a main copy is not seen. At the next edge the main copy is loaded with its new value and the mismatch is gone. By then both copies of every downstream register have captured values computed from the upset bit, and the history copy has captured the upset bit itself. The mismatch must also cross the comparator and the OR tree before the sample point, so the window opens earlier by that path's delay, which is estimated at about 1.0 ns at the typical corner and 2.0 ns at the slow corner. An upset of a main copy in about the last 3.9 ns of a cycle at the typical corner (about half of the cycle) is therefore not detected, as an estimate until placed timing gives the OR tree's delay. Such an upset changes a result only if the struck bit is used in that cycle. A later sample point would shorten the window but leave less time for the freeze to reach every enable, and the 2.8 ns after the sample point is set by that fan-out (see Timing budgets).
+
+An upset of a shadow copy whose mismatch reaches the sample causes a rollback that repairs nothing and is counted. Any other upset of a shadow copy is overwritten at the next shadow edge and has no effect.
+
+Caches
+------
+
+Both caches are 4 KB, two-way, with 32-byte lines, 64 sets and one LRU bit per set. The 512x64 data macro holds the same word of both ways at one address, way 0 in bits 31:0 and way 1 in bits 63:32. The 512x16 check macro holds each way's seven SEC-DED check bits, with the word address folded in. The 64x64 tag macro holds, at the set's address, both ways' tags, valid bits and parity bits, with the set index folded into the parity, and the set's LRU bit. The data cache is write-through with no write allocate. Addresses with bit 31 set are never cached, and software keeps shared data there because the caches are not coherent. FENCE.I invalidates the instruction cache.
+
+A single-bit data error is corrected in a correction cycle, and the corrected word is written back. A tag parity error or a double-bit data error invalidates the line, which is then fetched again as a miss. Both kinds are counted. This is safe in both caches because the instruction cache is never written by the core and the data cache is write-through, so memory always holds the current line. A change of a cache enable takes effect when that cache is idle, and enabling a cache invalidates it in 64 cycles.
+
+Link and shared unit
+--------------------
+
+The link carries packets of 64-bit beats on a request channel and a response channel, each with valid and ready. The packet formats, opcodes, ordering rules and reset behaviour are specified in the Interface document, sections Memory link and Reset. On the request channel the shared unit sends line reads, word reads and word writes for each core, configuration replies and alarms. On the response channel the memory controller sends read data and configuration packets. Packets never interleave on a channel.
+
+Each core has at most one read outstanding and posts its writes in program order, and the controller serves each core's requests in order. A core reserves buffer space for a response before it sends the read, so every response beat has a place. The arbiter grants whole packets round-robin among the cores and the shared unit's own packets. The controller keeps at most one configuration read outstanding, and the shared unit holds one reply slot for it, so ``mem_rsp_ready`` never depends on the request channel.
+
+Every input of the link goes to a plain port register within a few gates of its pin, and every output comes straight from a register. ``mem_req_ready`` reaches only the load enables of a two-entry request output stage, so the request channel moves one beat per cycle without a combinational path from ``mem_req_ready`` into the arbiter.
+
+Every piece of control state in ``cluster_link`` is a ``tmr_register`` with voted feedback and one injection point for each copy: the arbiter's grant and pointer, the packet framing counters and state, the handshake registers, the reply slot, the configuration registers, the error counters and thresholds, the alarm state and the injection state. One upset therefore neither hangs the link nor acts as a configuration write. The beat data registers are plain. The shared unit's rules as implemented, its latencies and its injection indices are listed at the end of this document.
+
+Configuration, counters and error injection
+-------------------------------------------
+
+Configuration packets set the cache enables of each core, set and read each core's error counter and threshold, and arm error injection. The registers, their reset values, the counting rules and the alarms are specified in the Interface document, sections Configuration registers and Errors and alarms. When a counter reaches its non-zero threshold, the shared unit sends one alarm packet.
+
+Error injection arms a one-shot fault in a chosen core, in one copy of one protected field, in the register file, in a cache data or tag macro, or in one copy of a triplicated register. It is how the testbench, which cannot reach inside the design, exercises detection, rollback, correction and voting. The format and timing of the ``INJECT`` register are in the Interface document, section Error injection. Each protected field and each triplicated register has an index, and the list is at the end of this document.
+
+Reset
+-----
+
+``rst_core_n`` is the only reset, and it resets the ``clk_core`` domain alone. That domain holds both cores, the shared unit and the memory link's port registers. The shadow copies follow it on ``clk_shadow``. The pass-through on ``clk_fabric`` has no reset and keeps running.
+
+Three reset registers sample ``rst_core_n`` at every ``clk_core`` edge. A majority vote of their outputs drives the asynchronous reset pins of every ``clk_core`` register through a buffered tree, which is timed by recovery and removal. The vote is a two-level sum of products of the three register outputs, which synthesis keeps as it is written. Its output cannot glitch when one input changes, and at release, when all three inputs rise, it rises once. One upset in one reset register therefore resets nothing, and one upset during reset releases nothing.
+
+Three more reset registers on ``clk_shadow`` each take the value of one ``clk_core`` reset register at the shadow edge 1.2 ns after it was loaded. Their vote, built the same way, drives the reset tree of the shadow copies. The shadow copies are thus released at the shadow edge 1.2 ns after the release edge R, and their first capture, 1.2 ns after edge R+1, pairs with the main copies' first capture at edge R+1. History copies reset to their main copy's reset value with valid check bits, so no error event follows a reset. Each of the six reset registers has an injection point. Both reset trees are held inactive while ``scan_en`` is high.
+
+A reset of the ``clk_core`` domain alone does the following:
+
+* A low level at one edge is enough. While the domain is in reset, ``mem_req_valid`` and ``mem_rsp_ready`` are low, so neither channel moves a beat.
+* Every partial packet on both channels, every request not yet sent and every response not yet delivered to a core is discarded. The memory controller's link port is reset by the same ``rst_core_n`` and discards its own partial packets and pending responses.
+* The configuration registers take their reset values. Both caches are enabled, and the error counters, thresholds, injection and status registers are cleared.
+* The domain is released at edge R, the first edge that samples ``rst_core_n`` high. ``mem_rsp_ready`` rises after edge R+2 and stays high. Each core starts at address ``0x0000_0000`` and waits for the 64 cycles in which both caches are invalidated.
+* The register file and the SRAM contents are not initialized.
+* The pass-through keeps its exact two-cycle latency on ``clk_fabric`` throughout.
+
+Pass-through
+------------
+
+``fabric_in`` is registered at stage 1 on the west edge, in the strip that holds core 0's tag column, and at stage 2 on the east edge, in the strip that holds core 1's tag column, both on ``clk_fabric``. ``fabric_out`` comes straight from stage 2. The bus enters and leaves on Metal5 over the tag columns, and crosses the die on Metal5 and Metal3 with repeaters in the logic regions where it needs them. The ``clk_fabric`` tree runs across the macro field to reach both stages. The latency is exactly two ``clk_fabric`` cycles. The stages hold data only and have no reset, so no word is lost after a reset elsewhere.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode
+     - Shift mode
+     - Registers
+   * - ``clk_core``
+     - 125 MHz (8.0 ns)
+     - 25 MHz
+     - main and history copies, register files, ``core_link`` buffers, shared unit, port registers, ``clk_core`` reset registers
+   * - ``clk_shadow``
+     - 125 MHz from the same source, 1.2 ns behind ``clk_core`` at the pins, 50% duty cycle
+     - 25 MHz
+     - shadow copies and ``clk_shadow`` reset registers on the rising edge, error sample registers on the falling edge
+   * - ``clk_fabric``
+     - 100 MHz (10.0 ns), asynchronous to the others
+     - 25 MHz
+     - pass-through stages
+
+No logic path crosses between ``clk_fabric`` and the core clocks. ``clk_core`` and ``clk_shadow`` are synchronous. Their trees are built together, and their mean insertion delays must match within 100 ps at every corner, so that the phase at the registers stays within 0.1 ns of 1.2 ns. The clock nets use only the clock gate and buffers and inverters of drive 4 and up. Every stage bank of main, shadow and history copies has its own ``clock_gate``.
+
+Timing budgets
+--------------
+
+Setup is timed at the slow corner (1.08 V, 125 C) with 5% OCV and a setup uncertainty of 0.24 ns (3% of 8.0 ns). Hold is timed at the slow and fast corners with 50 ps uncertainty. The kit figures below are read from the kit's Liberty at the slow corner for typical slews and loads, and every margin derived from them is an estimate until placed timing replaces it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Time available
+     - Derivation and reason
+   * - ``clk_core`` to ``clk_core``
+     - 8.0 ns
+     - After 0.24 ns of uncertainty, about 0.45 ns of clock-to-output and about 0.35 ns of scan-flop setup, about 7.0 ns remain for logic before the 5% derate. Stages are kept to about 20 gate levels.
+   * - SRAM output to its capture register
+     - 8.0 ns
+     - The 512x64 macro's clock-to-output is up to 6.56 ns, 6.89 ns with the 5% derate. The restore multiplexer takes about 0.21 ns and the flop's setup about 0.31 ns, and the uncertainty 0.24 ns. About 0.35 ns remain, so nothing but the restore input may sit between an SRAM output and its register.
+   * - ``clk_core`` into a shadow copy, setup
+     - 9.2 ns
+     - A multicycle of two on setup, applied only to rising-edge captures on ``clk_shadow``. The shadow copy always has 1.2 ns more than its main copy.
+   * - ``clk_core`` into a shadow copy, hold
+     - at least 1.4 ns at the fast corner
+     - The shadow captures 1.2 ns after the launch. Add 0.05 ns of hold uncertainty, up to 0.10 ns of insertion-delay mismatch between the two trees, and about 0.05 ns for local skew and the derate on two trees that share no path inside the block. A path with no logic needs four or five delay cells of 0.29 to 0.35 ns at the fast corner after a clock-to-output of about 0.17 ns. Hold repair places them on branches that do not also carry a critical setup path. The same applies to every path from ``clk_core`` into a ``clk_shadow`` clock gate enable.
+   * - history copy through the restore input into a shadow copy, hold
+     - not checked
+     - False for hold, because a history copy is never clocked while the freeze flag selects it. The testbench asserts that rule, and the constraint carries the reason.
+   * - freeze flag to the restore select of every main copy
+     - 8.0 ns
+     - A fan-out of about 1,700 a core. The flag is padded once for hold at the root of its select tree.
+   * - shadow copy to error sample (rise to fall of ``clk_shadow``)
+     - 4.0 ns, from 1.2 ns to 5.2 ns
+     - After 0.24 ns of uncertainty, about 0.45 ns of clock-to-output and about 0.3 ns of setup, about 3.0 ns remain for the comparator and the OR tree of a core. The main copy's side of the same comparator has 5.2 ns from the core edge.
+   * - error sample to the next core edge
+     - 2.8 ns, from 5.2 ns to 8.0 ns
+     - After 0.24 ns of uncertainty, about 0.45 ns of clock-to-output, about 0.25 ns of vote and about 0.46 ns of SRAM enable setup, about 1.4 ns remain for the fan-out tree to every clock gate enable, the register-file write enable, the ``core_link`` write enables and every cache SRAM's MEN and WEN, across a core region of about 1.2 mm.
+   * - voted reset to every asynchronous reset pin
+     - 8.0 ns, for recovery before the next edge
+     - The tree needs 1.7 to 3.1 ns. The ``clk_shadow`` reset tree has its own 8.0 ns from the shadow edge.
+   * - ``clk_core`` reset register to its ``clk_shadow`` copy
+     - 1.2 ns
+     - A single-cycle path between the two clocks, left out of the shadow multicycle. After about 0.39 ns of clock-to-output, 0.16 ns of injection gate, 0.30 ns of setup and 0.24 ns of uncertainty, about 0.1 ns remain before the derate on the two trees. The two copies are placed side by side. This is the tightest path of the block, and sign-off's setup slack at the slow corner decides whether it stays in this form.
+   * - pass-through stage 1 to stage 2
+     - 10.0 ns
+     - About 2.6 mm of bus with repeaters on Metal5 and Metal3, after 0.30 ns of uncertainty.
+   * - port paths
+     - see the Integration notes
+     - Memory link 4.8 ns inside the block, interrupts and reset 3.6 ns, ``fabric_in`` 5.0 ns, ``fabric_out`` 5.5 ns, counted from the mean clock arrival at the port registers.
+
+Every input goes to a plain port register within a few gates of its pin, and every output comes straight from a register. No protected register takes a port directly, because a shadow copy's 1.2 ns hold and the port's setup cannot both be met at the pin. The interrupt inputs therefore reach the cores one cycle after their port registers.
+
+The falling edge of ``clk_shadow`` times both half-cycle paths, so they are timed at a 50% duty cycle, and a duty-cycle error at the pins comes off the slack of one of them. Each stage's setup and hold margin, with its reason, is kept with the technology set-up, and the run records compare the predicted slack of each flow step with the extracted result.
+
+Test
+----
+
+Every register is a scan flop, shadow and history copies included. There are 16 chains, each in one clock domain and on one clock edge. They are stitched by location after global placement. In shift mode ``scan_en`` is high, every clock runs at 25 MHz, and every clock gate is open, because ``scan_en`` drives the test enable of every ``sg13g2_slgcp_1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock and edge
+     - Contents
+     - Length each (estimate)
+   * - 0 to 10
+     - ``clk_core``, rising
+     - main and history copies, register files, ``core_link`` buffers, shared unit, port registers, ``clk_core`` reset registers
+     - about 1,090
+   * - 11 to 13
+     - ``clk_shadow``, rising
+     - shadow copies, ``clk_shadow`` reset registers
+     - about 1,110
+   * - 14
+     - ``clk_shadow``, falling
+     - error sample registers, three a core
+     - 6
+   * - 15
+     - ``clk_fabric``, rising
+     - pass-through stages
+     - 288
+
+The lengths follow from about 12,000 ``clk_core``, 3,300 ``clk_shadow`` and 288 ``clk_fabric`` registers, and the stitched netlist gives the final ones. One load of the longest chain takes about 44 us at 25 MHz. A shift simulation through every chain and a four-state simulation from reset, in which no control output is unknown, are the project's own checks.
+
+Floorplan
+---------
+
+The die is a rectangle of 1.5:1 with its long side east to west, sized for 62% utilization of the synthesized cells and macros, and fixed at RTL freeze. The cores sit side by side, core 0 in the west half and core 1 in the east half, mirrored about the north-south center line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Contents
+     - Orientation
+   * - north edge of each half
+     - the core's instruction cache data and check macros, 1,021 um wide together
+     - R0, pins face south
+   * - south edge of each half
+     - the core's data cache data and check macros
+     - MX, pins face north
+   * - outer edge of each half
+     - the core's instruction cache tag macro (north) and data cache tag macro (south) in one column, 1,569 um tall
+     - R90 in the west half, R270 in the east half, pins face the core
+   * - between the halves, north
+     - shared unit, memory link pins, clock pins
+     -
+   * - between the halves, south
+     - interrupt, reset and scan pins
+     -
+   * - west and east edge strips
+     - pass-through stage 1 (west) and stage 2 (east)
+     -
+
+Each core's logic is placed in its own region, with the data flowing from the instruction cache's corner to the data cache's corner. Each cache's data and tag macros meet at one corner, where way select sits. Registers that capture SRAM outputs sit against the macros' pins. The macros' signal pins are on Metal2 and their supply pins on Metal4, and their obstructions reach Metal4, so Metal5 stays free over them for the grid and the pass-through bus.
+
+The outline follows from the area of cells and macros A, as a core area of A / 0.62, a width of sqrt(1.5 x A / 0.62) and a height of sqrt(A / (1.5 x 0.62)). The requirements' 2.6 mm2 gives 4.19 mm2, or about 2,510 by 1,675 um. The cell area estimated under Derived sizes, 2.1 mm2 with 0.98 mm2 of macros, gives A of about 3.1 mm2, 5.0 mm2 of core and about 2,730 by 1,820 um. The first full synthesis sets the frozen outline.
+
+With the macros in place, each core's region is about 1.15 by 1.2 mm at the requirements' outline and larger at the derived one. A core's cells take about 1.0 mm2 before the tree, repairs and hold padding, which add 15 to 25% (estimate). Utilization is therefore checked for each region as well as overall, and the floorplan check holds the placed design to it. The memory link and clock pins sit in the north gap between the halves, and the interrupt, reset and scan pins in the south gap, because the macros along both edges block the vertical layers below Metal5. The pin order is in the Integration notes.
+
+Power grid
+----------
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. The macros' ``VDD!`` and ``VDDARRAY!`` pins join ``VDD`` and their ``VSS!`` pins join ``VSS``. The grid has Metal1 rails along the cell rows, Metal5 stripes running east to west, and TopMetal1 stripes running north to south. Metal5 stripes cross the upright Metal4 supply pins of the unrotated macros, and TopMetal1 stripes cross the horizontal Metal4 supply pins of the rotated tag macros. TopMetal2 belongs to the chip.
+
+The block is fed through its TopMetal1 stripes at the points where the chip's TopMetal2 straps cross them. Those feed points, and the share of the 3% static IR-drop limit that the block takes, are in the Integration notes, and the IR-drop analysis uses them as its sources.
+
+Fault coverage
+--------------
+
+The fault model is that of the reference document, section III. It covers a single-bit upset in a register, a transient pulse in logic that a register may capture, and a timing error that makes a register capture before its input has settled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Protection
+     - Outcome of one fault
+   * - main copies
+     - shadow comparison, rollback from history
+     - corrected at a cost of three cycles and counted, except in the residual window
+   * - shadow copies
+     - shadow comparison
+     - a rollback that repairs nothing and is counted if its mismatch reaches the sample, otherwise no effect
+   * - history copies
+     - SEC-DED over each word
+     - no effect alone, corrected if a rollback restores the word, core stops with a double-bit error in one word
+   * - register file
+     - SEC-DED over each register
+     - corrected in a correction cycle, written back and counted
+   * - cache data and check macros
+     - SEC-DED over each word, word address folded in
+     - single bit corrected and written back, double bit makes the line invalid and refetched, counted
+   * - tag macros
+     - parity on each way's entry, set index folded in
+     - line made invalid and refetched, counted
+   * - link buffers
+     - core-side pointers in ``stage_register`` fields, shared-side pointers triplicated, response entries under SEC-DED from the shared unit's input register
+     - corrected by rollback, vote or SEC-DED
+   * - triplicated registers
+     - three copies, majority vote, voted feedback
+     - voted out and repaired at the next edge, no visible effect
+   * - combinational transients
+     - shadow comparison at the capturing register
+     - detected, because a pulse shorter than about 1.1 ns (the 1.2 ns lag less the insertion-delay mismatch) cannot be captured by both copies
+   * - timing errors
+     - shadow comparison
+     - detected and corrected by rollback when the input settles after the main copy's capture but before the shadow copy's, which allows up to about 1.1 ns of lateness
+
+What is not covered:
+
+* An upset of a main copy in the residual detection window, about 3.9 ns of each 8.0 ns cycle at the typical corner (estimate).
+* Two upsets in one register-file, cache or history word, in one tag entry, or in two copies of one triplicated register within one cycle.
+* A transient pulse longer than about 1.1 ns, which both copies can capture.
+* A timing error of more than about 1.1 ns, which both copies capture. A slow path that stays slow may fail again at every retry. The core then makes no progress, its error count rises, and the alarm is sent at the threshold.
+* Plain registers outside the cores' protected state: the shared unit's beat data registers, the link's port registers and the interrupt port registers.
+* The request entries of ``core_link``, which carry no check bits, so an upset there changes the packet that is sent.
+* The LRU bits, whose upset changes only the choice of way to replace.
+* Transients in the freeze fan-out, and faults in the clock and reset networks other than the reset registers. A transient in the comparators or the OR tree can only cause a rollback that repairs nothing.
+* Faults in the SRAM macros' periphery that the folded addresses do not show.
+* The pass-through, which carries another block's data unchanged and unchecked.
+
+Derived sizes
+-------------
+
+Protected bits
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - State of one core
+     - Bits (estimate)
+   * - F/D: both ways' words and check bits, raw tag entry, PC
+     - 174
+   * - D/X: operands, immediate, control, PC
+     - 200
+   * - X/M: result, carry-save pair, store data, address, control
+     - 250
+   * - M/W: both ways' words and check bits, raw tag entry, pending word and match, result, control
+     - 240
+   * - write-back register
+     - 40
+   * - CSRs, cycle and instruction counters
+     - 290
+   * - divider state
+     - 110
+   * - cache controllers, store pending register, refill registers
+     - 300
+   * - SRAM request and last-read registers, interrupt registers, ``core_link`` pointers
+     - 60
+   * - total
+     - about 1,660
+
+These figures are estimates until the list of protected fields at the end of this document gives the exact count from the RTL.
+
+Cells per protected bit
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells a bit
+     - Area a bit (um2)
+   * - main, shadow and history scan flops
+     - 3
+     - 191
+   * - history check-bit flops, 7 for 32 bits
+     - 0.22
+     - 14
+   * - comparator XOR and share of the OR tree
+     - 1.33
+     - 18
+   * - check-bit encoder, Hsiao code with three ones a column
+     - 2.8
+     - 41
+   * - syndrome, decode and correction
+     - 5
+     - 69
+   * - restore multiplexer
+     - 1
+     - 18
+   * - total
+     - about 13
+     - about 350
+
+The areas are those of the kit's cells (``sg13g2_sdfrbpq_1`` at 63.5 um2, ``sg13g2_xor2_1`` at 14.5 um2, ``sg13g2_mux2_1`` at 18.1 um2). About 1,660 bits at about 13 cells give about 22,000 cells and 0.58 mm2 a core for protection alone. With the register file, the multiplier, the caches' logic and the rest of the pipeline, a core comes to about 47,000 cells and 1.0 mm2, and the block to about 98,000 cells and 2.1 mm2 of cells (estimates). The first synthesis may give up to about 117,000 cells, and the placed block up to about 160,000, which is within what one sign-off level handles at 130 nm.
+
+Macros
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Area (mm2)
+     - Count
+     - Total (mm2)
+   * - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48 x 191.34
+     - 0.1501
+     - 4
+     - 0.6004
+   * - ``RM_IHPSG13_1P_512x16_c2_bm_bist``
+     - 236.80 x 191.34
+     - 0.0453
+     - 4
+     - 0.1812
+   * - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 784.48 x 64.36
+     - 0.0505
+     - 4
+     - 0.2020
+   * - total
+     -
+     -
+     - 12
+     - 0.9836
+
+The sizes are those of the kit's LEF views, and the twelve macros take 0.98 mm2, with the 64x64 at 0.050 mm2. A data macro and its check macro side by side are 1,021 um wide, and two tag macros turned into one column are 1,569 um tall. The outline that follows from these sizes is under Floorplan, with the frozen numbers left to RTL freeze.
+
+.. include:: plan_fields.rst
+
+.. include:: plan_shared_unit.rst
+
+.. include:: model_results.rst
