@@ -43,14 +43,14 @@ module reset_control (
     end
   end
 
-  // Each shadow copy samples its own clk_core copy 1.2 ns after the edge that
-  // loaded it. This single-cycle path releases the shadow copies at the shadow
-  // edge of edge R, so their first capture pairs with the main copies' first
-  // capture at edge R+1. It is excluded from the shadow multicycle.
+  // The shadow copies sample the pin like any shadow copy shares its main
+  // copy's input, so they release at the shadow edge that follows edge R and
+  // their first capture pairs with the main copies' first capture. The path
+  // from the pin is held by the shadow multicycle and padded for hold.
   always_ff @(posedge clk_shadow) begin
-    shadow_copy0 <= core_copy0 & ~shadow_inject[0];
-    shadow_copy1 <= core_copy1 & ~shadow_inject[1];
-    shadow_copy2 <= core_copy2 & ~shadow_inject[2];
+    shadow_copy0 <= rst_core_n & ~shadow_inject[0];
+    shadow_copy1 <= rst_core_n & ~shadow_inject[1];
+    shadow_copy2 <= rst_core_n & ~shadow_inject[2];
   end
 
   assign shadow_vote = (shadow_copy0 & shadow_copy1) | (shadow_copy1 & shadow_copy2) | (shadow_copy0 & shadow_copy2);

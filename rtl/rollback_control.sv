@@ -1,0 +1,126 @@
+module rollback_control
+  import monywa_pkg::*;
+(
+  input logic clk_core,
+  input logic clk_shadow,
+  input logic rst_core_n,
+  input logic rst_shadow_n,
+  input logic scan_en,
+  input injection_t inject,
+  input logic mismatch,
+  input logic uncorrectable,
+  input logic [1:0] corrections,
+  output protection_t protection,
+  output logic error_event,
+  output logic correction_event,
+  output logic core_stopped
+);
+
+  logic error_sample;
+  logic freeze;
+  logic resume;
+  logic stopped;
+  logic history_captured;
+  logic history_enable;
+  logic restore;
+  logic [1:0] owed;
+  logic [2:0] counted;
+  logic [2:0] remaining;
+
+  // error sample at the falling edge of clk_shadow
+  // The comparators are masked while the freeze flag is set, because the frozen
+  // main copies and the free shadow copies differ during that cycle.
+  (* keep *) logic [2:0] sample_copy;
+  logic sample_next;
+  logic [2:0] sample_inject;
+
+  assign sample_next = mismatch && !freeze && !stopped;
+  assign sample_inject = triple_inject(inject, TRIPLE_ERROR_SAMPLE);
+
+  always_ff @(negedge clk_shadow or negedge rst_shadow_n)
+    if (!rst_shadow_n)
+      sample_copy <= 3'b000;
+    else
+      sample_copy <= {3{sample_next}} ^ sample_inject;
+
+  assign error_sample = (sample_copy[0] && sample_copy[1]) || (sample_copy[0] && sample_copy[2]) || (sample_copy[1] && sample_copy[2]);
+
+  // freeze, restore and resume sequence
+  tmr_register #(
+    .WIDTH(1)
+  ) freeze_register (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .enable(1'b1),
+    .d(error_sample),
+    .inject(triple_inject(inject, TRIPLE_FREEZE)),
+    .q(freeze)
+  );
+
+  tmr_register #(
+    .WIDTH(1)
+  ) resume_register (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .enable(1'b1),
+    .d(freeze),
+    .inject(triple_inject(inject, TRIPLE_RESUME)),
+    .q(resume)
+  );
+
+  tmr_register #(
+    .WIDTH(1)
+  ) stopped_register (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .enable(restore && uncorrectable),
+    .d(1'b1),
+    .inject(triple_inject(inject, TRIPLE_STOPPED)),
+    .q(stopped)
+  );
+
+  assign restore = freeze && !stopped;
+
+  // The history is not written at the freeze, restore and resume edges, so it
+  // takes every main value exactly once and a second error restarts from it.
+  assign history_enable = !error_sample && !freeze && !resume && !stopped;
+
+  tmr_register #(
+    .WIDTH(1)
+  ) history_captured_register (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .enable(1'b1),
+    .d(history_enable),
+    .inject(triple_inject(inject, TRIPLE_HISTORY_CAPTURED)),
+    .q(history_captured)
+  );
+
+  assign protection.scan_en = scan_en;
+  assign protection.hold = error_sample || stopped;
+  assign protection.restore = restore;
+  assign protection.history_enable = history_enable;
+  assign protection.inject = inject;
+
+  assign error_event = freeze;
+  assign core_stopped = stopped;
+
+  // correction events
+  // Corrections are counted from the history copy of their field, which never
+  // repeats a value, and two in one cycle are sent in two cycles.
+  assign counted = 3'(owed) + (history_captured ? 3'(corrections[0]) + 3'(corrections[1]) : 3'd0);
+  assign correction_event = counted != 3'd0;
+  assign remaining = correction_event ? counted - 3'd1 : 3'd0;
+
+  tmr_register #(
+    .WIDTH(2)
+  ) owed_register (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .enable(1'b1),
+    .d(remaining[2] ? 2'd3 : remaining[1:0]),
+    .inject(triple_inject(inject, TRIPLE_CORRECTION_OWED)),
+    .q(owed)
+  );
+
+endmodule
