@@ -107,6 +107,7 @@ Memory link rules
 The memory controller must follow the rules below. The packets, opcodes and ordering are specified in the Interface document, section Memory link.
 
 * The controller's link port is reset by the same ``rst_core_n``, at the same ``clk_core`` edges. Both sides discard every partial packet and every pending response, so the first beat on each channel after reset is a header. After the release edge R the block raises ``mem_rsp_ready`` after edge R+2. A response beat presented earlier waits, with ``mem_rsp_valid`` and the data held, until ``mem_rsp_ready`` is high.
+* At reset the controller also discards every read that it has accepted and not yet answered, and clears its outstanding ``CONFIG_READ``. A write that it accepted before the reset may be performed or dropped, but before any request received after the reset.
 * The controller keeps at most one ``CONFIG_READ`` outstanding. It sends the next one only after the ``CONFIG_REPLY`` to the last has moved on the request channel. A ``CONFIG_READ`` sent while a reply still waits is discarded, and no reply is sent for it.
 * The controller serves the requests of each core in the order received.
 * A sender holds ``valid`` and the data unchanged until the beat moves. ``ready`` may depend on ``valid``. Packets never interleave on a channel.

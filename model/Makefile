@@ -1,0 +1,3 @@
+.DEFAULT_GOAL := model
+
+include model.mk
