@@ -262,7 +262,7 @@ Each core ``c`` has the registers below, selected by ``register`` with ``core = 
      - 0
      - bit 0 the core has stopped, bit 1 an alarm has been sent since the last write of ``ERROR_COUNT`` or ``ERROR_THRESHOLD``
 
-A change of a cache enable takes effect when that cache has no miss or store in progress. Enabling a cache that was disabled invalidates it, which takes 64 cycles, during which it misses on every access. A disabled cache passes every access to the link as a word access.
+A change of a cache enable takes effect when that cache has no miss or store in progress. Enabling a cache that was disabled invalidates it, which takes 64 cycles, during which its accesses wait. A disabled cache passes every access to the link as a word access.
 
 Errors and alarms
 ~~~~~~~~~~~~~~~~~
@@ -389,7 +389,7 @@ Addresses with bit 31 set are never cached: every fetch, load and store there is
 Performance
 ~~~~~~~~~~~
 
-A core retires one instruction per cycle when its instructions hit in both caches and do not depend on a load or a multiply in the instruction just before them. A taken branch or jump costs two cycles, a load followed by a use of its result one, and a division 34.
+A core retires one instruction per cycle when its instructions hit in both caches and do not depend on a load or a multiply in the instruction just before them. A taken branch or jump costs two cycles, a load followed by a use of its result one (two where the use is a multiply or a division), and a division 34.
 
 Pass-through
 ------------
