@@ -56,7 +56,7 @@
     ],
     "inc": ["tb", "tests/cases"],
     "data": [],
-    "seconds": 40,
+    "seconds": 8,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -322,7 +322,7 @@ A write of ``INJECT`` arms one fault in core ``c``. Its fields:
 
 The plan lists the protected fields and the triplicated registers with their indices. An index beyond the list, and copy 4 with ``field`` 0, arm nothing that fires.
 
-What software sees of an injected fault: the architectural results and the order and contents of link packets are those of the run without it. A fault of copy 0 or 1 causes one rollback and one count. A fault of copy 2 or 3 alone has no effect; a rollback that follows it while the word is still in that history copy corrects it. A history word with two inverted bits, data and check, stops the core when a rollback restores it. A fault of copy 4 to 8 is corrected, or the line refetched, when the word is next read, and counted once. A fault of copy 9 or 10 is voted out and has no visible effect.
+What software sees of an injected fault: the architectural results and the order and contents of link packets are those of the run without it. A fault of copy 0 or 1 causes one rollback and one count. A fault of copy 2 or 3 alone has no effect. A rollback that follows it while the word is still in that history copy restores the corrected value, and the history copy keeps the inverted bit until the field is next written. A history word with two inverted bits, data and check, stops the core when a rollback restores it. A fault of copy 4 to 8 is corrected, or the line refetched, when the word is next read, and counted once. A fault of copy 9 or 10 is voted out and has no visible effect.
 
 The cost of a rollback is exactly three cycles: every later request of that core on the link, and every later retirement, comes exactly three cycles later than without the fault, as long as the core was not waiting for a response during the rollback. While it waits, the rollback overlaps the wait and the delay is at most three cycles. A rollback never repeats, loses or reorders a link packet.
 
@@ -379,12 +379,12 @@ Each core runs RV32IM in machine mode, with the CSRs below. ``mhartid`` is the c
 
 ``mcycle`` and ``minstret`` are restored by a rollback like every other register, so the three cycles of a rollback are not counted in ``mcycle``.
 
-Exceptions are taken precisely. Misaligned loads and stores raise exceptions 4 and 6, and misaligned branch or jump targets exception 0. Interrupts are taken in the order external, software, timer when ``mstatus.MIE`` and the ``mie`` bit are set. A level on an ``irq_*`` pin is seen in ``mip`` two edges after the edge that samples it.
+Exceptions are taken precisely. Misaligned loads and stores raise exceptions 4 and 6, and misaligned branch or jump targets exception 0. Interrupts are taken in the order external, software, timer when ``mstatus.MIE`` and the ``mie`` bit are set. A level on an ``irq_*`` pin is seen in ``mip`` two edges after the edge that samples it. A CSR instruction reads ``mip`` in the cycle in which it leaves the execute stage, which is after every older instruction has left the memory stage.
 
 Memory and caches
 ~~~~~~~~~~~~~~~~~
 
-Addresses with bit 31 set are never cached: every fetch, load and store there is a ``READ_WORD`` or a ``WRITE_WORD``. Other addresses go through the instruction cache and the write-through data cache (4 KB, two ways, 32-byte lines). A fetch or load miss sends one ``READ_LINE``. Every store sends one ``WRITE_WORD`` with the strobes of its size, and also updates the line if it hits. A load that follows a store of the same core sees that store. The caches are not coherent with each other or with the other core. Software keeps shared data in the uncached region, and runs ``FENCE.I`` after it writes instructions.
+Addresses with bit 31 set are never cached: every fetch, load and store there is a ``READ_WORD`` or a ``WRITE_WORD``. Other addresses go through the instruction cache and the write-through data cache (4 KB, two ways, 32-byte lines). A fetch or load miss sends one ``READ_LINE``. The refill goes to an invalid way of the set (way 0 before way 1), else to the way refilled less recently, since only refills update the replacement bit. Every store sends one ``WRITE_WORD`` with the strobes of its size, and also updates the line if it hits. A load that follows a store of the same core sees that store. The caches are not coherent with each other or with the other core. Software keeps shared data in the uncached region, and runs ``FENCE.I`` after it writes instructions.
 
 Performance
 ~~~~~~~~~~~
