@@ -379,7 +379,7 @@ Each core runs RV32IM in machine mode, with the CSRs below. ``mhartid`` is the c
 
 ``mcycle`` and ``minstret`` are restored by a rollback like every other register, so the three cycles of a rollback are not counted in ``mcycle``.
 
-Exceptions are taken precisely. Misaligned loads and stores raise exceptions 4 and 6, and misaligned branch or jump targets exception 0. Interrupts are taken in the order external, software, timer when ``mstatus.MIE`` and the ``mie`` bit are set. A level on an ``irq_*`` pin is seen in ``mip`` two edges after the edge that samples it. A CSR instruction reads ``mip`` in the cycle in which it leaves the execute stage, which is after every older instruction has left the memory stage.
+Exceptions are taken precisely. Misaligned loads and stores raise exceptions 4 and 6, and misaligned branch or jump targets exception 0. Interrupts are taken in the order external, software, timer when ``mstatus.MIE`` and the ``mie`` bit are set. A level on an ``irq_*`` pin is seen in ``mip`` two edges after the edge that samples it. A CSR instruction reads ``mip`` in the cycle in which it leaves the execute stage.
 
 Memory and caches
 ~~~~~~~~~~~~~~~~~
