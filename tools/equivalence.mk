@@ -1,0 +1,36 @@
+CHECKS_BUILD ?= build/checks
+CHECKS_WORK := $(abspath $(CHECKS_BUILD))
+CHECKS_THREADS ?= 4
+EQUIVALENCE_BUDGET ?= 1800
+
+# netlists
+# The last netlist of the flow: the routed one once the flow writes it, else
+# the placed one, which carries the stitched chains.
+PLACED_NETLIST = $(CHECKS_WORK)/3_place.v
+NETLIST ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.v) $(PLACED_NETLIST))
+SYNTHESIS_STAGES ?= $(FLOW_RESULTS)/1_2_stages
+EQUIVALENCE_LIBS = $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(FLOW_MACROS),$(FLOW_PLATFORM)/lib/$(macro)_slow_1p08V_125C.lib)
+EQUIVALENCE = tclsh $(PROJECT_DIR)/tools/equivalence.tcl -top monywa_cluster \
+  -parameters 'NUM_CORES $(FLOW_CORES)' -stages $(SYNTHESIS_STAGES) \
+  -libraries '$(EQUIVALENCE_LIBS)' -rtl '$(FLOW_RTL)' \
+  -threads $(CHECKS_THREADS) -budget $(EQUIVALENCE_BUDGET)
+
+$(PLACED_NETLIST): $(FLOW_RESULTS)/3_place.odb
+	mkdir -p $(@D)
+	printf 'read_db %s\nwrite_verilog %s\n' $< $@.new > $(@D)/write_netlist.tcl
+	$(OPENROAD_EXE) -exit -no_init $(@D)/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 || { tail -20 $(@D)/write_netlist.log; exit 1; }
+	mv $@.new $@
+
+.PHONY: equivalence equivalence-fails
+equivalence: $(NETLIST) $(FLOW_PLATFORM)/README
+	$(EQUIVALENCE) -netlist $(abspath $(NETLIST)) -work $(CHECKS_WORK)/equivalence
+
+# The bad case is the same netlist with its first NAND gate turned into a NOR.
+equivalence-fails: $(NETLIST) $(FLOW_PLATFORM)/README
+	mkdir -p $(CHECKS_WORK)
+	tclsh $(PROJECT_DIR)/tests/cases/break_netlist.tcl gate $(NETLIST) $(CHECKS_WORK)/equivalence_bad.v sg13g2_nand2_1 sg13g2_nor2_1
+	$(EQUIVALENCE) -netlist $(CHECKS_WORK)/equivalence_bad.v -work $(CHECKS_WORK)/equivalence-fails \
+	  > $(CHECKS_WORK)/equivalence_bad.log 2>&1; status=$$?; cat $(CHECKS_WORK)/equivalence_bad.log; test $$status -eq 1
+	grep -q "Verdict: NOT-EQUIVALENT" $(CHECKS_WORK)/equivalence_bad.log
+	@echo "the equivalence check fails on a netlist with one gate changed, as it should"
