@@ -125,6 +125,7 @@ module core
   logic [31:0] csr_source;
   logic [31:0] csr_value;
   logic trap;
+  logic trap_taken;
   logic trap_interrupt;
   logic [3:0] trap_cause;
   logic [31:0] trap_value;
@@ -260,6 +261,7 @@ module core
     .csr_source,
     .csr_value,
     .trap,
+    .trap_taken,
     .trap_interrupt,
     .trap_cause,
     .trap_value,
@@ -296,6 +298,7 @@ module core
     .source(csr_source),
     .read_value(csr_value),
     .trap,
+    .trap_taken,
     .trap_interrupt,
     .trap_cause,
     .trap_pc(execute.pc),

@@ -19,7 +19,11 @@ module core_csr
   output logic [31:0] read_value,
 
   // traps and returns
+  // The trap of the instruction in execute selects the data, and the trap
+  // taken as it leaves execute enables the write, so that a trap held in
+  // execute is written once.
   input logic trap,
+  input logic trap_taken,
   input logic trap_interrupt,
   input logic [3:0] trap_cause,
   input logic [31:2] trap_pc,
@@ -186,7 +190,7 @@ module core_csr
     .rst_core_n,
     .rst_shadow_n,
     .protection,
-    .enable(trap || mret || write_mstatus),
+    .enable(trap_taken || mret || write_mstatus),
     .d(mstatus_next),
     .q(mstatus),
     .history(),
@@ -254,7 +258,7 @@ module core_csr
     .rst_core_n,
     .rst_shadow_n,
     .protection,
-    .enable(trap || write_mepc),
+    .enable(trap_taken || write_mepc),
     .d(trap ? trap_pc : written[31:2]),
     .q(mepc),
     .history(),
@@ -271,7 +275,7 @@ module core_csr
     .rst_core_n,
     .rst_shadow_n,
     .protection,
-    .enable(trap || write_mcause),
+    .enable(trap_taken || write_mcause),
     .d(trap ? {trap_interrupt, 27'd0, trap_cause} : written),
     .q(mcause),
     .history(),
@@ -288,7 +292,7 @@ module core_csr
     .rst_core_n,
     .rst_shadow_n,
     .protection,
-    .enable(trap || write_mtval),
+    .enable(trap_taken || write_mtval),
     .d(trap ? trap_value : written),
     .q(mtval),
     .history(),

@@ -30,6 +30,7 @@ module core_execute
   output logic [31:0] csr_source,
   input logic [31:0] csr_value,
   output logic trap,
+  output logic trap_taken,
   output logic trap_interrupt,
   output logic [3:0] trap_cause,
   output logic [31:0] trap_value,
@@ -139,6 +140,21 @@ module core_execute
   assign jump = execute.jal || execute.jalr || (execute.branch && taken);
   assign target = execute.jalr ? {address_sum[31:1], 1'b0} : branch_target;
 
+  // operand wait
+  // A use of a load or a product waits here until its value is formed. Decode
+  // checks only the instruction in execute, and an instruction can enter an
+  // empty execute stage while memory holds, so the check is repeated here for
+  // a load or multiply in memory and a load still waiting in write-back.
+  logic waits_for_memory;
+  logic waits_for_load;
+  logic operands_waiting;
+
+  assign waits_for_memory = memory.valid && (memory.load || memory.multiply) && memory.write_rd
+    && ((execute.use_rs1 && execute.rs1 == memory.rd) || (execute.use_rs2 && execute.rs2 == memory.rd));
+  assign waits_for_load = writeback.valid && writeback.load && writeback.write_rd && !writeback_done
+    && ((execute.use_rs1 && execute.rs1 == writeback.rd) || (execute.use_rs2 && execute.rs2 == writeback.rd));
+  assign operands_waiting = waits_for_memory || waits_for_load;
+
   // multiplier, carry-save pair at the end of execute
   product_t product_next;
 
@@ -165,7 +181,7 @@ module core_execute
     .rst_core_n,
     .rst_shadow_n,
     .protection,
-    .start(execute.valid && execute.divide && !trap),
+    .start(execute.valid && execute.divide && !trap && !operands_waiting),
     .finish(advance && execute.divide),
     .dividend(multiply_a),
     .divisor(multiply_b),
@@ -212,19 +228,13 @@ module core_execute
     end
 
   // completion
-  // A use of a load that is still waiting in write-back waits here, because
-  // the memory stage may be empty and would otherwise take a wrong operand.
-  logic waits_for_load;
   logic done;
 
-  assign waits_for_load = writeback.valid && writeback.load && writeback.write_rd && !writeback_done
-    && ((execute.use_rs1 && execute.rs1 == writeback.rd) || (execute.use_rs2 && execute.rs2 == writeback.rd));
-
   always_comb
-    if (trap)
-      done = 1'b1;
-    else if (waits_for_load)
+    if (operands_waiting)
       done = 1'b0;
+    else if (trap)
+      done = 1'b1;
     else if (execute.divide)
       done = divider_done;
     else if (execute.fence_i)
@@ -250,6 +260,7 @@ module core_execute
 
   assign invalidate_icache = advance && execute.fence_i && !trap;
   assign csr_access = advance && execute.csr && !trap;
+  assign trap_taken = advance && trap;
   assign csr_write = execute.funct3[1:0] == 2'b01 || execute.rs1 != 5'd0;
   assign csr_source = source_a;
   assign mret = advance && execute.mret && !trap;

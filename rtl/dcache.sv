@@ -469,13 +469,23 @@ module dcache
   // port
   // Reads wait while a line or a sweep is being written, and while the write
   // register holds a write for the coming edge.
+  logic array_busy;
   logic port_free;
+  logic drain_writing;
 
-  assign port_free = !write.valid && control.state != CACHE_SWEEP && control.state != CACHE_FILL && control.state != CACHE_TAG;
+  assign array_busy = control.state == CACHE_SWEEP || control.state == CACHE_FILL || control.state == CACHE_TAG;
+  assign port_free = !write.valid && !array_busy;
   assign read_ready = port_free && !control.reread;
   assign reread_now = control.reread && port_free && !protection.hold && !protection.restore;
-  assign memory_hold = control.reread;
   assign write_now = write.valid && !protection.hold && !protection.restore;
+
+  // An access in memory stays there while a line or a sweep is written, at
+  // every other write edge but a drain, and at the edge where the cache is
+  // enabled, and then reads again, because its read no longer shows the set.
+  // At a drain edge it may leave, since the pending register that it takes
+  // along still holds the drained store.
+  assign drain_writing = pending.cache_issued;
+  assign memory_hold = control.reread || array_busy || (write.valid && !drain_writing) || (take_enable && cache_enable);
 
   // protected state
   stage_register #(
