@@ -1,0 +1,80 @@
+# clk_core
+create_clock -name clk_core -period 8.0 [get_ports clk_core]
+set_clock_uncertainty -setup 0.24 [get_clocks clk_core]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+
+# clk_shadow
+# The same source as clk_core, arriving 1.2 ns later at the pins.
+create_clock -name clk_shadow -period 8.0 -waveform {1.2 5.2} [get_ports clk_shadow]
+set_clock_uncertainty -setup 0.24 [get_clocks clk_shadow]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_shadow]
+
+# A shadow copy of stage_register (shadow_low, shadow_high) shares its main
+# copy's D input, and its bank's clock gate (shadow_gate) the main bank's
+# enable; the shadow reset copies of reset_control (shadow_copy0 to 2) sample
+# the reset pin as the core reset copies do. Each takes at the shadow edge
+# 1.2 ns after the next core edge what its main copy takes at that core edge,
+# so data launched by clk_core is captured 9.2 ns later. The hold check stays
+# on the shadow edge 1.2 ns after launch, which is the real requirement. The
+# error sample on the falling edge keeps its single cycle of 5.2 ns.
+set shadow_copies [get_cells -hierarchical {*.shadow_low* *.upper_bits.shadow_high* *.upper_bits.shadow_gate.latch_gate u_reset_control.shadow_copy*}]
+set_multicycle_path -setup 2 -from [get_clocks clk_core] -to $shadow_copies
+
+# A history copy (history_low, history_high and their check bits check_low,
+# check_high) reaches a shadow copy only through the restore input, and the
+# restore selects it only while the history copy is not clocked: it changes no
+# bit while the freeze flag selects it, as the assertion
+# history_stable_while_selected of stage_register states and every testbench
+# run checks. Its hold check into the shadow copies is therefore false.
+set history_copies [get_cells -hierarchical {*.history_low* *.upper_bits.history_high* *.check_low* *.check_high*}]
+set_false_path -hold -from $history_copies -to $shadow_copies
+
+# clk_fabric
+# The packet I/O block's own clock, asynchronous to the core clocks. It
+# clocks only the two pass-through stages, and no logic path joins it to the
+# core clocks, so no clock group is declared: a group would match no path,
+# and a crossing added later would then show in timing instead of hiding.
+create_clock -name clk_fabric -period 10.0 [get_ports clk_fabric]
+set_clock_uncertainty -setup 0.30 [get_clocks clk_fabric]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_fabric]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Scan shift is off in the functional mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers, loads and slew
+# The kit allows 2.5 ns of slew. A limit of 1.0 ns makes repair build the
+# reset, enable and scan enable trees of sharp edges.
+set link_inputs [get_ports {mem_req_ready mem_rsp_valid mem_rsp_data[*]}]
+set link_outputs [get_ports {mem_req_valid mem_req_data[*] mem_rsp_ready}]
+set south_inputs [get_ports {irq_external[*] irq_timer[*] irq_software[*] rst_core_n}]
+set fabric_inputs [get_ports {fabric_in[*]}]
+set fabric_outputs [get_ports {fabric_out[*]}]
+set clock_inputs [get_ports {clk_core clk_shadow clk_fabric}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [concat $clock_inputs $link_inputs $south_inputs $fabric_inputs]
+set_load 0.010 [concat $link_outputs $fabric_outputs]
+set_max_transition 1.0 [current_design]
+
+# port budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk_core]
+set fabric_clock [at_mean_arrival clk_fabric]
+
+# memory link, north
+set_input_delay {*}$core_clock -max 3.2 $link_inputs
+set_input_delay {*}$core_clock -min 0.0 $link_inputs
+set_output_delay {*}$core_clock -max 3.2 $link_outputs
+set_output_delay {*}$core_clock -min 0.0 $link_outputs
+
+# interrupts and reset, south
+set_input_delay {*}$core_clock -max 4.4 $south_inputs
+set_input_delay {*}$core_clock -min 0.0 $south_inputs
+
+# pass-through, west in and east out
+set_input_delay {*}$fabric_clock -max 5.0 $fabric_inputs
+set_input_delay {*}$fabric_clock -min 0.0 $fabric_inputs
+set_output_delay {*}$fabric_clock -max 4.5 $fabric_outputs
+set_output_delay {*}$fabric_clock -min 0.0 $fabric_outputs

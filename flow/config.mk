@@ -1,0 +1,79 @@
+# design
+export DESIGN_NAME = monywa_cluster
+export DESIGN_NICKNAME = monywa_cluster
+export PLATFORM = ihp-sg13g2
+export PLATFORM_DIR = $(FLOW_WORK)/platform
+export NUM_CORES_PARAMETER ?= 2
+export SDC_FILE = $(PROJECT_DIR)/constraints/monywa_cluster_func.sdc
+export PROJECT_SDC = $(SDC_FILE)
+export NUM_CORES = 8
+
+# libraries
+# Both corners carry the macros' views, so repair sees the SRAMs at each.
+# The cell lists are written by the technology set-up from the kit.
+export MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+cell_list = $(shell grep -hv '^\#' $(1))
+export DONT_USE_CELLS = $(call cell_list,$(PLATFORM_DIR)/cells/dont_use.txt $(PLATFORM_DIR)/cells/hold_only.txt)
+export CLOCK_CELLS = $(call cell_list,$(PLATFORM_DIR)/cells/clock.txt)
+
+# floorplan
+# The outline follows from the synthesized area until RTL freeze, when
+# DIE_AREA and CORE_AREA are set here and the hook takes them as they are.
+export FLOORPLAN_UTILIZATION = 0.62
+export FLOORPLAN_ASPECT = 1.5
+export FLOORPLAN_COLUMN_GAP = 40
+export FLOORPLAN_CENTRE_WIDTH = 200
+export MACRO_HALO = 7.56
+export MACRO_CHANNEL = 60
+export MACRO_PLACE_HALO = 7.56 7.56
+# The tree, repairs and hold padding add 15 to 25% to the placed cell area,
+# so neither the core nor a core's region may be fuller than this at placement.
+export PLACED_UTILIZATION_LIMIT = 0.70
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/regions.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export MAKE_TRACKS = $(PLATFORM_DIR)/make_tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
+export REMOVE_ABC_BUFFERS = 1
+
+# placement
+export PLACE_DENSITY = 0.70
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/resize.tcl
+
+# clock tree
+# The kit's fanout limit of 8 binds the tree too, so leaves take at most 8
+# sinks and the trunk needs a buffer distance. The tree is built of the
+# clock cells alone.
+export CTS_BUF_LIST = $(filter sg13g2_buf_%,$(CLOCK_CELLS))
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl
+
+# margins
+# Hold is repaired to 0.1 ns beyond zero, since hold into this kit's SRAMs
+# and the shadow copies' 1.2 ns requirement lose that much between the tree
+# and extraction. Setup is repaired to zero and judged again after routing.
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,140 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_BUILD ?= build/flow
+FLOW_WORK := $(abspath $(FLOW_BUILD))
+FLOW_THREADS ?= 8
+FLOW_CORES ?= 2
+export PROJECT_DIR FLOW_WORK
+
+include $(PROJECT_DIR)/tools/tools.mk
+
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/monywa_cluster/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/monywa_cluster/base
+FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/monywa_cluster/base
+FLOW_STAMPS = $(FLOW_WORK)/stamps
+FLOW_PLATFORM = $(FLOW_WORK)/platform
+FLOW_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+FLOW_SDC = $(PROJECT_DIR)/constraints/monywa_cluster_func.sdc
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+  NUM_CORES=$(FLOW_THREADS) NUM_CORES_PARAMETER=$(FLOW_CORES)
+
+# RTL files as the design description lists them
+FLOW_RTL = $(if $(wildcard $(PROJECT_DIR)/design.json), \
+  $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json)), \
+  $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+
+# stage inputs
+# A stage runs again when the content of one of its inputs changes. Each
+# stage's inputs and settings are summed into a file that is rewritten only
+# when the sums differ, and the stage depends on that file, so a stage whose
+# result comes out the same leaves the next one alone.
+flow_config = awk -v parts='$(1)' 'BEGIN { split(parts, list, " "); for (i in list) wanted[list[i]] = 1 } \
+  /^\# [a-z][a-z ]*$$/ { part = substr($$0, 3) } part in wanted' $(PROJECT_DIR)/flow/config.mk
+
+platform_inputs = $(PROJECT_DIR)/flow/make_platform.tcl \
+  $(shell find $(FLOW_HOME)/platforms/ihp-sg13g2 -type f | sort) \
+  $(foreach macro,$(FLOW_MACROS),$(sort $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/*/$(macro)*)))
+synth_inputs = $(FLOW_STAMPS)/platform.sum $(FLOW_RTL) $(FLOW_SDC) $(SYNTHESIS_SCRIPT) $(PROJECT_DIR)/tools/tools.mk
+synth_settings = cores $(FLOW_CORES)
+synth_config = design libraries
+floorplan_inputs = $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc $(FLOW_SDC) $(FLOW_STAMPS)/platform.sum \
+  $(addprefix $(PROJECT_DIR)/flow/,floorplan.tcl scan_swap.tcl pins.tcl macros.tcl regions.tcl pdn.tcl global_route.tcl)
+floorplan_config = design libraries floorplan
+place_inputs = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $(PROJECT_DIR)/flow/resize.tcl \
+  $(PROJECT_DIR)/flow/scan_stitch.tcl
+place_config = design libraries placement
+
+$(FLOW_STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $($*_inputs) | sed 's|  $(PROJECT_DIR)/|  |'; \
+	  $(if $($*_config),$(call flow_config,$($*_config));) \
+	  echo '$($*_settings)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$* inputs changed"; fi
+
+.PHONY: FORCE
+FORCE:
+
+# technology set-up
+$(FLOW_PLATFORM)/README: $(FLOW_STAMPS)/platform.sum
+	tclsh $(PROJECT_DIR)/flow/make_platform.tcl $(FLOW_PLATFORM)
+
+# synthesis
+$(FLOW_STAMPS)/synth.sum: $(FLOW_PLATFORM)/README
+
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sum
+	mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS)
+	PLATFORM_DIR=$(FLOW_PLATFORM) RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_REPORTS) \
+	  DESIGN_NAME=monywa_cluster NUM_CORES=$(FLOW_THREADS) MACROS='$(FLOW_MACROS)' \
+	  VERILOG_FILES='$(FLOW_RTL)' TOP_PARAMETERS='NUM_CORES $(FLOW_CORES)' \
+	  SDC_FILE=$(FLOW_SDC) SIGNOFF_SDC_DIR=/opt/signoff \
+	  $(SYNTHESIS) > $(FLOW_LOGS)/1_1_synthesis.log 2>&1 || { tail -40 $(FLOW_LOGS)/1_1_synthesis.log; exit 1; }
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+# cells by unit, from a synthesis that keeps every module
+$(FLOW_WORK)/units/synth_units.txt: $(FLOW_STAMPS)/synth.sum
+	mkdir -p $(FLOW_WORK)/units
+	PLATFORM_DIR=$(FLOW_PLATFORM) RESULTS_DIR=$(FLOW_WORK)/units REPORTS_DIR=$(FLOW_WORK)/units \
+	  DESIGN_NAME=monywa_cluster NUM_CORES=$(FLOW_THREADS) MACROS='$(FLOW_MACROS)' \
+	  VERILOG_FILES='$(FLOW_RTL)' TOP_PARAMETERS='NUM_CORES $(FLOW_CORES)' SYNTH_UNITS=1 \
+	  SDC_FILE=$(FLOW_SDC) SIGNOFF_SDC_DIR=/opt/signoff \
+	  $(SYNTHESIS) > $(FLOW_WORK)/units/synthesis.log 2>&1 || { tail -40 $(FLOW_WORK)/units/synthesis.log; exit 1; }
+
+.PHONY: synth-units
+synth-units: $(FLOW_WORK)/units/synth_units.txt
+
+# floorplan: outline, scan swap, pins, macros, keep-outs, regions, rows, grid
+$(FLOW_STAMPS)/floorplan.sum: $(FLOW_RESULTS)/1_synth.odb
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sum
+	$(ORFS) do-floorplan
+
+# placement, then the placed database as DEF
+$(FLOW_STAMPS)/place.sum: $(FLOW_RESULTS)/2_floorplan.odb
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place.sum
+	$(ORFS) do-place
+
+$(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/3_place.odb
+	ODB_FILE=$< DEF_FILE=$@ $(OPENROAD_EXE) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl > $(FLOW_LOGS)/3_6_write_def.log 2>&1
+
+# placed timing at the slow corner, and a picture
+$(FLOW_REPORTS)/3_placed_timing.rpt: $(FLOW_RESULTS)/3_place.odb $(PROJECT_DIR)/flow/report_placed.tcl $(FLOW_SDC)
+	PLATFORM_DIR=$(FLOW_PLATFORM) RESULTS_DIR=$(FLOW_RESULTS) MACROS='$(FLOW_MACROS)' PROJECT_SDC=$(FLOW_SDC) \
+	  $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_THREADS) $(PROJECT_DIR)/flow/report_placed.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	mv $@.log $@
+
+# The picture is cut to 800 pixels and 64 colours, small enough for the
+# run records.
+$(FLOW_WORK)/placed.png: $(FLOW_RESULTS)/3_place.def $(PROJECT_DIR)/flow/save_image.tcl
+	PLATFORM_DIR=$(FLOW_PLATFORM) MACROS='$(FLOW_MACROS)' DEF_FILE=$< IMAGE_FILE=$(FLOW_WORK)/placed_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init $(PROJECT_DIR)/flow/save_image.tcl > $(FLOW_LOGS)/3_7_image.log 2>&1
+	convert $(FLOW_WORK)/placed_full.png -resize 800x -colors 64 PNG8:$@
+
+.PHONY: platform synth floorplan place placed-report early
+platform: $(FLOW_PLATFORM)/README
+synth: $(FLOW_RESULTS)/1_synth.odb
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+place: $(FLOW_RESULTS)/3_place.def
+placed-report: $(FLOW_REPORTS)/3_placed_timing.rpt $(FLOW_WORK)/placed.png
+
+# constraints and taps before routing, on the placed design
+early: $(FLOW_RESULTS)/3_place.def
+	signoff run $(PROJECT_DIR)/signoff/monywa_cluster.toml --early $< --out $(FLOW_WORK)/signoff.early
+
+# the project's floorplan and scan check, and its check on a bad input
+.PHONY: check-floorplan check-floorplan-fails
+FLOW_LEFS = $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef $(foreach macro,$(FLOW_MACROS),$(FLOW_PLATFORM)/lef/$(macro).lef)
+
+check-floorplan: $(FLOW_RESULTS)/3_place.def
+	tclsh $(PROJECT_DIR)/scripts/check_floorplan.tcl $< $(PROJECT_DIR)/flow/config.mk $(FLOW_LEFS)
+
+# The bad case has a tag macro turned the wrong way, a link pin on the south
+# edge and a register left without scan, and each must be named.
+check-floorplan-fails: $(FLOW_PLATFORM)/README
+	tclsh $(PROJECT_DIR)/scripts/check_floorplan.tcl $(PROJECT_DIR)/tests/cases/floorplan_bad.def \
+	  $(PROJECT_DIR)/flow/config.mk $(FLOW_LEFS) > $(FLOW_WORK)/floorplan_bad.log; test $$? -eq 1
+	grep -q "u_core0.u_icache.u_tag_ram.u_macro is turned N, not W" $(FLOW_WORK)/floorplan_bad.log
+	grep -q "port mem_req_valid .* is not on the north side" $(FLOW_WORK)/floorplan_bad.log
+	grep -q "sg13g2_dfrbpq_1) is a register without scan" $(FLOW_WORK)/floorplan_bad.log
+	@echo "the floorplan check fails on tests/cases/floorplan_bad.def as it should"
