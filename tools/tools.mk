@@ -1,0 +1,12 @@
+# place and route
+export OPENROAD_EXE := $(shell command -v laypnr)
+export PNR_TOOL = laypnr
+
+# synthesis
+# The script reads its inputs from the flow's variables and writes the
+# netlist where the flow's own synthesis would.
+SYNTHESIS = gatesyn $(PROJECT_DIR)/tools/synth.tcl
+SYNTHESIS_SCRIPT = $(PROJECT_DIR)/tools/synth.tcl
+
+# versions for the run records
+TOOL_VERSIONS = gatesyn --version; laypnr -version
