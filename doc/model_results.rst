@@ -72,7 +72,7 @@ The following rules were not stated in the plan or the interface and were decide
    * - bypass from W
      - The bypass from W into X carries the load result formed in W, after way select, merge and alignment. A load followed by a use of its result then costs one cycle, as the interface states.
    * - stall propagation
-     - A stage that holds holds every stage before it, so a bubble never closes up. Otherwise a consumer can reach X while its load is in M, past the load-use interlock in D.
+     - A consumer must never reach X while its load is in M, past the load-use interlock in D. The model keeps every bubble (a stage that holds holds every stage before it). The RTL lets bubbles close up and repeats the load-use check in X instead, which the model does not cover.
    * - held operands
      - While X holds, its operand registers take the forwarded value at every edge at which it is available, because the producer may leave the bypass range before X moves on.
    * - load after a store

@@ -53,16 +53,17 @@ export REMOVE_ABC_BUFFERS = 1
 export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_post.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/resize.tcl
 
 # clock tree
 # The kit's fanout limit of 8 binds the tree too, so leaves take at most 8
-# sinks and the trunk needs a buffer distance. The tree is built of the
-# clock cells alone.
+# sinks. The tree is built of the clock cells alone. No buffer distance is
+# set: the tree builder raises any distance to 151 um, and with one the
+# trees of clk_core and clk_shadow grew to 26 to 30 levels and 3.3 ns of
+# insertion delay, against 7 to 10 levels and 1.4 to 1.8 ns without.
 export CTS_BUF_LIST = $(filter sg13g2_buf_%,$(CLOCK_CELLS))
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl
 

@@ -1,16 +1,58 @@
 # port budgets behind the tree
 # The constraints count port delays from the mean clock arrival at the
 # registers, which exists only once the tree is built, so they are read again
-# here before timing repair.
+# here before timing repair. Reading them makes the clocks ideal again.
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# shadow phase
+# The shadow copies must see clk_shadow 1.2 ns after their main copies see
+# clk_core, so the two trees' mean insertion delays are matched at the slow
+# corner's late arrival: buffers go at the root of the earlier tree, one at
+# a time, until the means lie within a buffer's delay. The fast corner
+# follows, since the trees are built of the same cells.
+proc mean_insertion { clock } {
+  set edge [get_property [get_property [get_clocks $clock] sources] arrival_max_rise]
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -rise_clock $clock -edge_triggered] {
+    if { [lsearch -exact $::env(MACROS) [get_property [$pin instance] ref_name]] >= 0 } {
+      continue
+    }
+    set total [expr { $total + [get_property $pin arrival_max_rise] - $edge }]
+    incr count
+  }
+  return [expr { $total / $count }]
+}
+
+set block [ord::get_db_block]
+set delay_buffer sg13g2_buf_8
+set step 0.04
+for { set added 0 } { $added < 8 } { incr added } {
+  set core_mean [mean_insertion clk_core]
+  set shadow_mean [mean_insertion clk_shadow]
+  puts [format "shadow phase: clk_core %.3f ns, clk_shadow %.3f ns at the slow corner" $core_mean $shadow_mean]
+  if { abs($shadow_mean - $core_mean) <= $step } {
+    break
+  }
+  set early [expr { $shadow_mean < $core_mean ? "clk_shadow" : "clk_core" }]
+  set port [$block findBTerm $early]
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron] }]
+  set y [expr { [[$block getCoreArea] yMax] / double([$block getDbUnitsPerMicron]) - 10.0 }]
+  set buffer [insert_buffer -buffer_cell $delay_buffer -net [get_nets -of_objects [get_ports $early]] \
+    -location [list $x $y] -buffer_name ${early}_phase -net_name ${early}_phase]
+  set_dont_touch $buffer
+  estimate_parasitics -placement
+}
 
 # repair
 # Delay cells are freed for hold repair alone.
 set channel [open $::env(PLATFORM_DIR)/cells/hold_only.txt]
 set hold_only [lsearch -all -inline -not -regexp [split [read $channel] \n] {^#|^\s*$}]
 close $channel
-estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 unset_dont_use [get_lib_cells $hold_only]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

@@ -29,7 +29,7 @@ FLOW_RTL = $(if $(wildcard $(PROJECT_DIR)/design.json), \
 # when the sums differ, and the stage depends on that file, so a stage whose
 # result comes out the same leaves the next one alone.
 flow_config = awk -v parts='$(1)' 'BEGIN { split(parts, list, " "); for (i in list) wanted[list[i]] = 1 } \
-  /^\# [a-z][a-z ]*$$/ { part = substr($$0, 3) } part in wanted' $(PROJECT_DIR)/flow/config.mk
+  /^\# [a-z][a-z ]*$$/ { part = substr($$0, 3); gsub(/ /, "_", part) } part in wanted' $(PROJECT_DIR)/flow/config.mk
 
 platform_inputs = $(PROJECT_DIR)/flow/make_platform.tcl \
   $(shell find $(FLOW_HOME)/platforms/ihp-sg13g2 -type f | sort) \
@@ -40,9 +40,18 @@ synth_config = design libraries
 floorplan_inputs = $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc $(FLOW_SDC) $(FLOW_STAMPS)/platform.sum \
   $(addprefix $(PROJECT_DIR)/flow/,floorplan.tcl scan_swap.tcl pins.tcl macros.tcl regions.tcl pdn.tcl global_route.tcl)
 floorplan_config = design libraries floorplan
-place_inputs = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $(PROJECT_DIR)/flow/resize.tcl \
-  $(PROJECT_DIR)/flow/scan_stitch.tcl
+place_inputs = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc \
+  $(addprefix $(PROJECT_DIR)/flow/,global_place_post.tcl sram_capture.tcl scan_stitch.tcl resize.tcl)
 place_config = design libraries placement
+cts_inputs = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_SDC) $(PROJECT_DIR)/flow/cts.tcl
+cts_config = design libraries clock_tree margins
+route_inputs = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(PROJECT_DIR)/flow/global_route.tcl
+route_config = design libraries margins routing
+final_inputs = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
+final_config = design libraries routing
+eco_inputs = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_SDC) $(PROJECT_DIR)/flow/eco.tcl \
+  $(wildcard $(FLOW_ECO_SPEF))
+eco_config = design libraries margins routing
 
 $(FLOW_STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -111,12 +120,91 @@ $(FLOW_WORK)/placed.png: $(FLOW_RESULTS)/3_place.def $(PROJECT_DIR)/flow/save_im
 	  openroad -exit -no_init $(PROJECT_DIR)/flow/save_image.tcl > $(FLOW_LOGS)/3_7_image.log 2>&1
 	convert $(FLOW_WORK)/placed_full.png -resize 800x -colors 64 PNG8:$@
 
-.PHONY: platform synth floorplan place placed-report early
+# clock tree, with timing repair behind it
+$(FLOW_STAMPS)/cts.sum: $(FLOW_RESULTS)/3_place.odb
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sum
+	$(ORFS) do-cts
+
+# global and detailed routing, antenna repair and fill cells
+$(FLOW_STAMPS)/route.sum: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sum
+	$(ORFS) do-route
+
+# routed database, DEF, netlist and parasitics
+$(FLOW_STAMPS)/final.sum: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/final.sum
+	$(ORFS) do-final
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+# ECO on the routed database
+# The last setup, hold and slew misses are repaired on the routed database,
+# with sign-off's parasitics where a sign-off run has left them, and the
+# result is routed again and written as the final design of its own
+# variant. It runs after every routing, also when there is nothing to
+# repair.
+FLOW_ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/monywa_cluster/eco
+config_value = $(shell sed -n 's/^export $(1) = //p' $(PROJECT_DIR)/flow/config.mk)
+TIME_STAGE = time -f 'Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB.'
+FLOW_ECO_SPEF ?= $(FLOW_WORK)/signoff.timing/parasitics/slow.spef
+ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
+
+$(FLOW_STAMPS)/eco.sum: $(FLOW_RESULTS)/6_final.odb
+
+$(FLOW_ECO_RESULTS)/6_1_fill.odb: $(FLOW_STAMPS)/eco.sum $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(FLOW_ECO_RESULTS) $(FLOW_WORK)/logs/ihp-sg13g2/monywa_cluster/eco $(FLOW_WORK)/reports/ihp-sg13g2/monywa_cluster/eco
+	PLATFORM_DIR=$(FLOW_PLATFORM) MACROS='$(FLOW_MACROS)' PROJECT_SDC=$(FLOW_SDC) \
+	  ROUTED_DB=$(FLOW_RESULTS)/6_final.odb ECO_DB=$@ ECO_SPEF=$(FLOW_ECO_SPEF) \
+	  REPORTS_DIR=$(FLOW_WORK)/reports/ihp-sg13g2/monywa_cluster/eco \
+	  $(foreach name,SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN FILL_CELLS,$(name)='$(call config_value,$(name))') \
+	  $(TIME_STAGE) $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_THREADS) $(PROJECT_DIR)/flow/eco.tcl \
+	  > $(FLOW_WORK)/logs/ihp-sg13g2/monywa_cluster/eco/6_0_eco.log 2>&1 || { tail -30 $(FLOW_WORK)/logs/ihp-sg13g2/monywa_cluster/eco/6_0_eco.log; exit 1; }
+	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_ECO_RESULTS)/6_1_fill.sdc
+
+$(FLOW_ECO_RESULTS)/6_final.odb: $(FLOW_ECO_RESULTS)/6_1_fill.odb
+	$(ECO_ORFS) do-6_final.sdc do-6_report
+
+$(FLOW_ECO_RESULTS)/6_final.gds: $(FLOW_ECO_RESULTS)/6_final.odb
+	$(ECO_ORFS) do-gds
+
+# the shadow phase: mean insertion delays of clk_core and clk_shadow within
+# 0.1 ns at the slow and the fast corner, on the clock tree's database
+INSERTION_LIMIT ?= 0.1
+clock_insertion = PLATFORM_DIR=$(FLOW_PLATFORM) MACROS='$(FLOW_MACROS)' PROJECT_SDC=$(FLOW_SDC) \
+  DATABASE=$(1) CORNER=$(2) INSERTION_LIMIT=$(3) \
+  $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_THREADS) $(PROJECT_DIR)/scripts/clock_insertion.tcl
+
+.PHONY: check-clock-insertion check-clock-insertion-fails
+check-clock-insertion: $(FLOW_RESULTS)/4_cts.odb
+	$(call clock_insertion,$<,slow,$(INSERTION_LIMIT)) > $(FLOW_REPORTS)/clock_insertion_slow.rpt 2>&1 || { grep "clock insertion" $(FLOW_REPORTS)/clock_insertion_slow.rpt; exit 1; }
+	$(call clock_insertion,$<,fast,$(INSERTION_LIMIT)) > $(FLOW_REPORTS)/clock_insertion_fast.rpt 2>&1 || { grep "clock insertion" $(FLOW_REPORTS)/clock_insertion_fast.rpt; exit 1; }
+	grep -h "clock insertion" $(FLOW_REPORTS)/clock_insertion_slow.rpt $(FLOW_REPORTS)/clock_insertion_fast.rpt
+
+# The bad case is a copy of the tree with four more buffers at the root of
+# clk_shadow, about 0.3 ns at the slow corner, and the check must fail on it.
+check-clock-insertion-fails: $(FLOW_RESULTS)/4_cts.odb
+	mkdir -p $(FLOW_WORK)/checks
+	PLATFORM_DIR=$(FLOW_PLATFORM) MACROS='$(FLOW_MACROS)' PROJECT_SDC=$(FLOW_SDC) DATABASE=$< BAD_DATABASE=$(FLOW_WORK)/checks/cts_late_shadow.odb \
+	  $(OPENROAD_EXE) -exit -no_init $(PROJECT_DIR)/tests/cases/late_shadow_tree.tcl > $(FLOW_WORK)/checks/late_shadow_tree.log 2>&1
+	$(call clock_insertion,$(FLOW_WORK)/checks/cts_late_shadow.odb,slow,$(INSERTION_LIMIT)) > $(FLOW_WORK)/checks/clock_insertion_bad.log 2>&1; test $$? -eq 1
+	grep -q "clock insertion: FAIL" $(FLOW_WORK)/checks/clock_insertion_bad.log
+	@echo "the clock insertion check fails on a tree with a late clk_shadow root as it should"
+
+.PHONY: platform synth floorplan place placed-report early cts route final gds eco
 platform: $(FLOW_PLATFORM)/README
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.def
 placed-report: $(FLOW_REPORTS)/3_placed_timing.rpt $(FLOW_WORK)/placed.png
+cts: $(FLOW_RESULTS)/4_cts.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.odb
+gds: $(FLOW_RESULTS)/6_final.gds
+eco: $(FLOW_ECO_RESULTS)/6_final.gds
 
 # constraints and taps before routing, on the placed design
 early: $(FLOW_RESULTS)/3_place.def

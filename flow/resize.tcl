@@ -95,6 +95,6 @@ global_connect
 puts "reset trees: [llength $buffers] buffers taken out, $made buffers in $trees trees"
 
 # repair
-# Nets of ports under case analysis, scan_en among them, are buffered too,
-# which the repair otherwise leaves with all their loads.
-repair_design -case_ports
+# The scan enable has its own tree from the chain stitch, so the repair
+# leaves the nets of ports under case analysis alone and keeps one tree.
+repair_design
