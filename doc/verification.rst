@@ -8,11 +8,11 @@ Testbench
 
 The bench generates ``clk_core`` with the period given by ``+period_ns`` (8.0 ns by default), ``clk_fabric`` at 10.0 ns with a phase of its own, and ``rst_core_n`` at the falling edge of ``clk_core``. The RTL has no delays, so a shadow copy clocked 1.2 ns after its main copy would take the value of the next cycle. ``clk_shadow`` therefore runs in phase with ``clk_core`` by default, and ``+shadow_lag_ns`` sets a lag for a netlist whose cells carry delays. The 1.2 ns relation itself is held by static timing. ``scan_en`` and ``scan_in`` are held low.
 
-A memory controller model serves the link as the integration notes require. It serves each core's requests in order and answers a read with the memory contents at the edge that took the request. It keeps at most one ``CONFIG_READ`` outstanding, discards partial packets and pending responses when ``rst_core_n`` is low, and can hold ``mem_req_ready`` low at random or for a stretch, insert idle cycles between response beats, and stop a packet between two beats. It checks every request beat against the packet format, the valid and ready rules and the one-read-per-core rule.
+A memory controller model serves the link as the integration notes require. It serves each core's requests in order and answers a read with the memory contents at the edge that took the request. It keeps at most one ``CONFIG_READ`` outstanding, discards partial packets and pending responses when ``rst_core_n`` is low, and can hold ``mem_req_ready`` low at random or for a stretch, insert idle cycles between response beats, and stop a packet between two beats. It checks every request beat against the packet format, the valid and ready rules and the one-read-per-core rule. It also checks that ``mem_req_data`` does not change while ``mem_req_valid`` is low. The interface specification states the hold only while a beat waits, so this check goes beyond it and follows what the design does.
 
 The reference model is an instruction-set model of one core in SystemVerilog (RV32IM, the machine-mode CSRs, traps and interrupts of the interface specification) with a model of the data cache's tags and replacement, and a model of the shared unit's configuration registers, counters and alarms. The model of each core runs in step with the requests that its core sends. Every ``WRITE_WORD`` and every data-side read is compared, in order, with the model's next request. The model takes read data from the responses of the controller, so stale lines and the sharing rules between cores need no separate model. Values that the model cannot know, such as ``mcycle``, are marked unknown and their stores are compared by address and strobes only. Instruction fetches are checked for their address range and kind only. At the end of a run the memory written by the cores is compared with the model's writes, and the alarms sent are compared with the model's alarms.
 
-Test programs are built at run time by an assembler written in SystemVerilog and kept as include files with the test cases. A program talks to the bench through a sync word in uncached memory. A write there asks the bench to raise or lower an interrupt pin, to change ``CACHE_ENABLE``, to arm a planned injection or to mark a point in time, and a read there waits until the bench releases it.
+Test programs are built at run time by an assembler written in SystemVerilog and kept as include files with the test cases. A program talks to the bench through a sync word in uncached memory. A write there asks the bench to raise or lower an interrupt pin, to change ``CACHE_ENABLE``, to arm a planned injection, to mark a point in time or to hold the next read, and a read there waits until the bench releases it.
 
 Runs
 ----
@@ -29,28 +29,28 @@ Each run is one ``+test=NAME`` entry of the bench. The pass-through is driven wi
      - Both cores run a window of 520 independent instructions twice, the second time with warm caches. The programs read ``mcycle`` and ``minstret`` around the window, and the bench prints ``FIGURE ipc_peak`` as the lower of the two cores' instructions per cycle, which must reach 0.99. All results are compared with the model.
      - peak throughput of one instruction per cycle, and the activity for power
    * - ``isa``
-     - Random arithmetic, multiply, divide and load sequences whose sources were written 1 to 5 instructions before, with division by zero and overflow. Every load and store size at every offset, cached and uncached, and loads used 1 to 3 instructions later. All branches and jumps, every CSR, ``ECALL``, ``EBREAK``, illegal instructions and CSR accesses, misaligned loads, stores and jump targets, and ``MRET``.
+     - Random arithmetic, multiply, divide and load sequences whose sources were written 1 to 5 instructions before, with division by zero and overflow. Every load and store size at every offset, cached and uncached, and loads used 1 to 3 instructions later. All branches and jumps, every CSR, ``ECALL``, ``EBREAK``, illegal instructions and CSR accesses, misaligned loads, stores and jump targets, and ``MRET``. A store and a branch that is not taken with the rd field of each register in turn, after which every register is read. ``minstret`` read after instructions whose immediates equal the counter addresses, then written, set, cleared and carried into ``minstreth``, where a write replaces the count of its own instruction.
      - the cores in the interface specification, review findings 1 and 13
    * - ``caches``
-     - Replacement in a set, a store and then a load of one word (also sub-word stores) with 0 to 3 instructions between, the refill of a set that the next store has read, execution from uncached memory, ``FENCE.I`` after a store into code, disable, store, enable and load of the data cache, and disabling and enabling the instruction cache.
+     - Replacement in a set, a store and then a load of one word (also sub-word stores) with 0 to 3 instructions between, the same after a store that misses, the refill of a set that the next store has read, execution from uncached memory, ``FENCE.I`` after a store into code, disable, store, enable and load of the data cache, and disabling and enabling the instruction cache.
      - memory and caches in the interface specification, review findings 1, 2 and 14
    * - ``interrupts``
      - The three interrupts of each core raised together (taken external, software, timer), masking by ``mie``, pending with ``mstatus.MIE`` clear and taken once it is set, each source alone, ``mip`` against the pins, and a bound of 150 cycles from a pin to its handler.
      - interrupts in the interface specification, review finding 12
    * - ``link``
-     - Random back-pressure and idle beats, every configuration register and undefined indices, a second ``CONFIG_READ`` while a reply waits (discarded), the arbitration bound for a waiting reply and fairness between the cores after a long stop of the request channel, configuration reads while few requests are taken, unknown opcodes and core indices out of range with data beats that look like headers, alarms at the threshold and again after a write of the count, and a saturating count.
+     - Random back-pressure and idle beats, every configuration register and undefined indices, the count and threshold of each core written with values of their own and every register of both cores read back, a second ``CONFIG_READ`` while a reply waits (discarded), the arbitration bound for a waiting reply and fairness between the cores after a long stop of the request channel, configuration reads while few requests are taken, unknown opcodes and core indices out of range with data beats that look like headers, alarms at the threshold and again after a write of the count, and a saturating count. At the end the request channel stops twice while a reply waits, once with both cores and once with core 0 alone filling their request slots, and after it reopens every packet but the first must come from the next source in round-robin order.
      - link, ordering, configuration registers and alarms in the interface specification, review finding 5
    * - ``reset``
      - ``rst_core_n`` low in mid-traffic between the header and the data beat of a request (for one edge only), between the beats of a line response and of a ``CONFIG_WRITE``, and for 20 edges. After each reset a response beat presented before edge R+3, or in the cycle after R+2, must move exactly at edge R+3. The programs start again and finish against the model, and the pass-through is checked throughout.
      - reset in the interface specification, review findings 4, 11 and 17
    * - ``rollback``
-     - One fault in the main copy and one in the shadow copy of every protected field, fired while the cores run loops that hit. Every later request must come exactly three cycles later per fault than in the same run without faults, with the same contents, ``mcycle`` must not count the rollbacks, and ``ERROR_COUNT`` must rise by one per fault.
+     - One fault in the main copy and one in the shadow copy of every protected field, fired while the cores run loops that hit. Every later request must come exactly three cycles later per fault than in the same run without faults, with the same contents, ``mcycle`` must not count the rollbacks, and ``ERROR_COUNT`` must rise by one per fault. Two more passes invert the history data bit, then the history check bit, of every field at the freeze edge of a rollback that a fault in the next field's main copy starts. The restore must correct the word, so each pair costs exactly three cycles and one count and no core stops.
      - error injection and the cost of a rollback in the interface specification, review findings 6, 7 and 8
    * - ``rollback_events``
      - One fault, in the main or the shadow copy, at a line read request, during the wait for a line, at each beat of the line response, at the header and the data beat of a write, during a divide, during a long wait on a response and at each beat of a word response. Against the same run without a fault, the cost must be at most three cycles while the core waits and exactly three otherwise.
      - the cost of a rollback, review findings 3 and 8
    * - ``secded``
-     - The register file (an error read and corrected once, one overwritten, index 0), a data cache word and tag, an instruction cache word and tag, a history data bit alone, a history data bit or check bit followed by a rollback, and a double history error that stops core 0 and sends ``ALARM`` cause 2. ``ERROR_COUNT`` is read after each part and ``STATUS`` at the end, and core 0 must send nothing after it stopped.
+     - The register file (an error read and corrected once, one overwritten, index 0, then every register of both cores, where x31 is overwritten before it is read), a data cache word and tag, an instruction cache word and tag, each fetched again after it was corrected, an instruction cache tag fault armed before ``FENCE.I`` (it lands in the first entry of the invalidation, both ways of set 0, and two misses in that set count it once), a history data bit alone, a history data bit or check bit followed by a rollback, and a double history error that stops core 0 and sends ``ALARM`` cause 2. ``ERROR_COUNT`` is read after each part and ``STATUS`` at the end, and core 0 must send nothing after it stopped.
      - errors, alarms and injection in the interface specification, review finding 6
    * - ``triplicated``
      - One fault in each copy of every triplicated register of each core (copy 9) and of the shared unit (copy 10), the reset registers included, while both cores run with misses. The timing and contents of every request must equal those of the run without faults, and the counters, status and cache enables must be unchanged.
@@ -65,7 +65,21 @@ The sign-off command builds the bench with the design and runs every entry::
 
 One run can be repeated with ``+test=NAME``, and ``+trace`` prints every packet on the link and every request of the model.
 
+Mutation testing
+----------------
+
+The sign-off run of the lock, design, bench, coverage and mutant checks on this bench caught 25 of the 30 mutants drawn over all modules (83%, against a bar of 85%) and 18 of the 20 drawn in control logic (90%, against 70%). Its ten runs took 8.9 s of CPU time together in Verilator and reached 98.8% of the RTL's lines and 98.3% of its branches. Every survivor of that run is one of the faults listed at the end of the next section, which no test at the ports reaches.
+
 What is not checked
 -------------------
 
 The 1.2 ns phase of ``clk_shadow`` is not simulated, because the RTL has no delays. Faults in the window after the error sample point are not injected. The folding of the word address into the data check bits and of the set index into the tag parity cannot be reached from the ports, so it is not checked. Instruction fetches are checked for their address range only, and the replacement in the instruction cache is not modelled. The time from an interrupt pin to ``mip`` is bounded loosely rather than checked to the edge. ``minstret`` is compared exactly only until the first exception, and ``mtval`` after ``ECALL`` and ``EBREAK`` is not compared. Scan shift is not exercised by this bench.
+
+The history passes of ``rollback`` need two faults at consecutive edges, so the second ``INJECT`` data beat moves at the edge before the first fault fires. The interface specification does not say what a write of ``INJECT`` does to a fault that is still armed, and the bench expects both faults to fire at their own edges.
+
+Some faults cannot be seen at the ports, so no test of this bench reaches them:
+
+* one copy of a triplicated register, or of a reset register, that is wrong for any length of time, because an injection can upset only one copy at a time and the vote hides a single copy;
+* one wrong check bit in a history word whose data bits an injection cannot reach (bits 32 and up of a field), because the decoder treats a single check bit error as harmless;
+* a register file row that is written at the falling edge of ``clk_core`` instead of the rising one, because the only write that this lets through is the one held by the sampled error, and the replay writes that row again before any read;
+* a cache word whose check bits alone are wrong, or that has two wrong bits, because every injection into a cache word inverts one data bit.

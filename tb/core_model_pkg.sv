@@ -448,14 +448,17 @@ package core_model_pkg;
             mtval = new_value;
             mtval_known = 1;
           end
-          CSR_MCYCLE, CSR_MCYCLEH, CSR_MINSTRET, CSR_MINSTRETH: begin
-            instret_known = 0;
-          end
           default: ;
         endcase
       end
       write_register(rd, old_value, old_known);
       retire(pc + 4);
+
+      // a write of the count takes the place of the writing instruction's own increment
+      if (writes && address == CSR_MINSTRET)
+        instret[31:0] = new_value;
+      if (writes && address == CSR_MINSTRETH)
+        instret[63:32] = new_value;
       return STEP_RETIRED;
     endfunction
 

@@ -53,6 +53,7 @@ module memory_controller
   int request_beats_left = 0;
   bit previous_valid_waiting = 0;
   logic [63:0] previous_data = '0;
+  bit previous_sampled = 0;
 
   // reads in progress, one per core
   bit read_open[NUM_CORES];
@@ -110,6 +111,7 @@ module memory_controller
     framing = 0;
     request_beats_left = 0;
     previous_valid_waiting = 0;
+    previous_sampled = 0;
     for (int core = 0; core < NUM_CORES; core++) begin
       read_open[core] = 0;
       read_held[core] = 0;
@@ -410,10 +412,14 @@ module memory_controller
         end
         if (previous_valid_waiting && (!mem_req_valid || mem_req_data !== previous_data))
           fail("request beat changed or dropped before it moved");
+        if (previous_sampled && !mem_req_valid && mem_req_data !== previous_data)
+          fail($sformatf("mem_req_data changed from %h to %h while no request beat was presented", previous_data,
+                         mem_req_data));
         if (mem_req_valid && mem_req_ready)
           take_request_beat(mem_req_data);
         previous_valid_waiting = mem_req_valid && !mem_req_ready;
         previous_data = mem_req_data;
+        previous_sampled = 1;
       end
 
       @(negedge clk);

@@ -734,6 +734,8 @@ module monywa_tb;
             end
             COMMAND_MARK:
               marks[core][argument] = packet.header_cycle;
+            COMMAND_HOLD:
+              sync_hold[core] = 1;
             default:
               error($sformatf("core %0d writes unknown command %h", core, data));
           endcase

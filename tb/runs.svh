@@ -116,7 +116,7 @@ task automatic run_link();
   watchdog_cycles = 40000;
   new_builders(builders);
   for (int core = 0; core < NUM_CORES; core++)
-    program_traffic(builders[core], core);
+    program_traffic(builders[core], core, 1);
   controller.ready_percent = 60;
   controller.gap_percent = 30;
   controller.read_latency = 5;
@@ -141,6 +141,19 @@ task automatic run_link();
     config_check(core, 8'h07);
     config_check(core, 8'h80);
     config_check(core, REG_STATUS);
+  end
+
+  // each core's count and threshold with values of their own, read back from every register of both cores
+  for (int core = 0; core < NUM_CORES; core++) begin
+    config_write(core, REG_ERROR_COUNT, 32'h0000_0111 * (core + 1));
+    config_write(core, REG_ERROR_THRESHOLD, 32'h0000_7000 + 32'h0000_0101 * (core + 1));
+  end
+  for (int core = 0; core < NUM_CORES; core++)
+    for (int register_index = 0; register_index <= REG_STATUS; register_index++)
+      config_check(core, 8'(register_index), "after writes of the counts and thresholds of every core");
+  for (int core = 0; core < NUM_CORES; core++) begin
+    config_write(core, REG_ERROR_COUNT, 0);
+    config_write(core, REG_ERROR_THRESHOLD, 32'h0000_0055 + core);
   end
 
   // a second CONFIG_READ while the reply to the first cannot move is discarded
@@ -257,11 +270,78 @@ task automatic run_link();
   config_check(1, REG_ERROR_COUNT);
   config_check(1, REG_STATUS);
 
+  // round-robin order: the request channel stops while the cores that run fill their request slots and a
+  // configuration reply waits; both cores run the first time, core 0 alone the second
   for (int core = 0; core < NUM_CORES; core++)
     sync_value[core] = 1;
+  controller.ready_percent = 100;
+  controller.gap_percent = 0;
+  for (int round = 0; round < 2; round++) begin
+    bit running[NUM_CORES];
+    while (!(controller.sync_waiting(0) && sync_hold[0] && controller.sync_waiting(1) && sync_hold[1]))
+      tick();
+    controller.ready_hold_low = 1;
+    tick(4);
+    for (int core = 0; core < NUM_CORES; core++) begin
+      running[core] = (round == 0 || core == 0);
+      if (running[core])
+        sync_hold[core] = 0;
+    end
+    tick(60);
+    claim_config();
+    replies_before = controller.config_replies.size();
+    controller.config_read(1, REG_ERROR_THRESHOLD);
+    tick(90);
+    reopened = now();
+    controller.ready_hold_low = 0;
+    while (controller.config_replies.size() == replies_before && now() < reopened + 200)
+      tick();
+    config_busy = 0;
+    tick(60);
+    check_rotation(reopened, 8, running);
+    sync_hold[1] = 0;
+  end
   wait_done(20000);
   check_end();
 endtask
+
+// the sources of the first packets after the request channel reopens; the first may have been granted
+// while the channel was stopped, and every later one must be the next source in round-robin order (core 0,
+// core 1, configuration reply, alarm) that has a packet, where the running cores keep packets waiting
+function automatic void check_rotation(longint reopened, int count, bit running[NUM_CORES]);
+  int sources[$];
+  bit reply_waiting;
+  for (longint at = reopened; at < reopened + 400 && sources.size() < count; at++) begin
+    for (int core = 0; core < NUM_CORES; core++)
+      foreach (controller.request_log[core][index])
+        if (controller.request_log[core][index].header_cycle == at)
+          sources.push_back(core);
+    foreach (controller.config_replies[index])
+      if (controller.config_replies[index].header_cycle == at)
+        sources.push_back(NUM_CORES);
+    foreach (controller.alarms[index])
+      if (controller.alarms[index].header_cycle == at)
+        sources.push_back(NUM_CORES + 1);
+  end
+  if (sources.size() < count) begin
+    error($sformatf("only %0d packets after the request channel reopened", sources.size()));
+    return;
+  end
+  reply_waiting = (sources[0] != NUM_CORES);
+  for (int index = 1; index < count; index++) begin
+    int expected;
+    expected = sources[index - 1];
+    do
+      expected = (expected + 1) % (NUM_CORES + 2);
+    while (expected == NUM_CORES + 1 || (expected == NUM_CORES && !reply_waiting)
+           || (expected < NUM_CORES && !running[expected]));
+    if (sources[index] != expected)
+      error($sformatf("packet %0d after the request channel reopened comes from source %0d, not %0d (sources %p)",
+                      index, sources[index], expected, sources));
+    if (sources[index] == NUM_CORES)
+      reply_waiting = 0;
+  end
+endfunction
 
 // the cluster's reset alone in mid-traffic, between the beats of a packet in each direction, with an access
 // presented in the first cycle after the reset ends
@@ -442,7 +522,56 @@ task automatic run_rollback();
     config_check(core, REG_ERROR_COUNT, "after one fault in each copy of each field");
     config_check(core, REG_STATUS);
   end
+
+  // the history copy of every field, its data bit in one run and its check bit in the next, inverted at the
+  // freeze edge of a rollback that a fault in the next field's main copy starts; the restore corrects the word
+  for (int copy = COPY_HISTORY_DATA; copy <= COPY_HISTORY_CHECK; copy++) begin
+    scheduled_injection_t history_faults[$];
+    faults.delete();
+    start_run(builders);
+    sync_hold[1] = 1;
+    history_schedule(0, first_mark[0], last_mark[0], anchor[0], copy, faults, history_faults);
+    release_core_one();
+    history_schedule(1, first_mark[1], last_mark[1], anchor[1], copy, faults, history_faults);
+    wait_done(20000);
+    check_end();
+    check_schedule(faults, 4);
+    check_schedule(history_faults, 0);
+    for (int core = 0; core < NUM_CORES; core++) begin
+      compare_timing(core, faults, 0, 0, NUM_FIELDS);
+      shared.error_count[core] = 16'(NUM_FIELDS);
+      config_check(core, REG_ERROR_COUNT, $sformatf("after history faults of copy %0d at freeze edges", copy));
+      config_check(core, REG_STATUS, $sformatf("after history faults of copy %0d at freeze edges", copy));
+    end
+  end
 endtask
+
+// for each field, a fault in the main copy of the next field and, one edge later at the freeze edge, a fault
+// in the history copy of the field; the second INJECT moves the edge before the first fault fires
+function automatic void history_schedule(int core, longint base_first, longint base_last, longint run_anchor,
+                                         int copy, ref scheduled_injection_t faults[$],
+                                         ref scheduled_injection_t history_faults[$]);
+  for (int index = 0; index < NUM_FIELDS; index++) begin
+    scheduled_injection_t fault;
+    scheduled_injection_t history_fault;
+    longint base_at;
+    base_at = base_first + 40 + index * ROLLBACK_SPACING;
+    if (base_at > base_last - 40)
+      error($sformatf("core %0d: fault pair %0d falls after the end of its loop", core, index));
+    fault.core = core;
+    fault.fire = run_anchor + base_at + 3 * index;
+    fault.field = (index + 1) % NUM_FIELDS;
+    fault.copy = COPY_MAIN;
+    history_fault = fault;
+    history_fault.fire = fault.fire + 1;
+    history_fault.field = index;
+    history_fault.copy = copy;
+    faults.push_back(fault);
+    history_faults.push_back(history_fault);
+    controller.config_write(core, REG_INJECT, inject_value(fault.copy, fault.field, 4), fault.fire - 7);
+    controller.config_write(core, REG_INJECT, inject_value(copy, index, 0), fault.fire - 2);
+  end
+endfunction
 
 // the latest cycle, relative to the run's start, at which a CONFIG_WRITE header meets no response of the
 // run without faults
@@ -587,6 +716,7 @@ endfunction
 
 task automatic run_secded();
   program_builder builders[NUM_CORES];
+  int final_count[NUM_CORES];
   watchdog_cycles = 40000;
   new_builders(builders);
   for (int core = 0; core < NUM_CORES; core++) begin
@@ -599,6 +729,7 @@ task automatic run_secded();
   controller.clear_records();
   for (int core = 0; core < NUM_CORES; core++) begin
     injection_plan_t plan;
+    int counted;
     marks[core].delete();
     sync_hold[core] = 0;
     sync_value[core] = 0;
@@ -606,39 +737,64 @@ task automatic run_secded();
     stop_cycle[core] = -1;
     plan.stops_core = 0;
     plan.arms_dcache_tag = 0;
-    new_plan(plan, 0, COPY_REGFILE, 5);
+    counted = 0;
+    new_plan(plan, counted, COPY_REGFILE, 5);
     add_injection(plan, COPY_REGFILE, 7);
     add_injection(plan, COPY_REGFILE, 0);
     plans[core].push_back(plan);
-    new_plan(plan, 1, COPY_DCACHE_DATA, 0);
+    counted++;
+    for (int batch = 0; batch < 4; batch++) begin
+      plan.expected_count = counted;
+      plan.injections.delete();
+      for (int register = 8 * batch + 1; register <= 8 * batch + 8 && register < 32; register++) begin
+        add_injection(plan, COPY_REGFILE, register);
+        if (register != T6)
+          counted++;
+      end
+      plans[core].push_back(plan);
+    end
+    new_plan(plan, counted, COPY_DCACHE_DATA, 0);
     plans[core].push_back(plan);
-    new_plan(plan, 2, COPY_DCACHE_TAG, 0);
+    counted++;
+    new_plan(plan, counted, COPY_DCACHE_TAG, 0);
     plan.arms_dcache_tag = 1;
     plans[core].push_back(plan);
     plan.arms_dcache_tag = 0;
-    new_plan(plan, 3, COPY_ICACHE_DATA, 0);
+    counted++;
+    new_plan(plan, counted, COPY_ICACHE_DATA, 0);
     plans[core].push_back(plan);
-    new_plan(plan, 4, COPY_ICACHE_TAG, 0);
+    counted++;
+    new_plan(plan, counted, COPY_ICACHE_TAG, 0);
     plans[core].push_back(plan);
-    new_plan(plan, 5, COPY_HISTORY_DATA, HOLDING_FIELD);
+    counted++;
+    plan.expected_count = counted;
+    plan.injections.delete();
     plans[core].push_back(plan);
-    new_plan(plan, 5, COPY_HISTORY_DATA, HOLDING_FIELD);
+    new_plan(plan, counted, COPY_ICACHE_TAG, 0);
+    plans[core].push_back(plan);
+    counted++;
+    new_plan(plan, counted, COPY_HISTORY_DATA, HOLDING_FIELD);
+    plans[core].push_back(plan);
+    new_plan(plan, counted, COPY_HISTORY_DATA, HOLDING_FIELD);
     add_injection(plan, COPY_MAIN, HOLDING_FIELD);
     plans[core].push_back(plan);
-    new_plan(plan, 6, COPY_HISTORY_CHECK, HOLDING_FIELD);
+    counted++;
+    new_plan(plan, counted, COPY_HISTORY_CHECK, HOLDING_FIELD);
     add_injection(plan, COPY_MAIN, HOLDING_FIELD);
     plans[core].push_back(plan);
+    counted++;
     if (core == 0) begin
-      new_plan(plan, 7, COPY_HISTORY_DATA, HOLDING_FIELD);
+      new_plan(plan, counted, COPY_HISTORY_DATA, HOLDING_FIELD);
       add_injection(plan, COPY_HISTORY_CHECK, HOLDING_FIELD);
       add_injection(plan, COPY_MAIN, HOLDING_FIELD);
       plan.stops_core = 1;
     end
     else begin
-      plan.expected_count = 7;
+      plan.expected_count = counted;
       plan.injections.delete();
     end
     plans[core].push_back(plan);
+    final_count[core] = counted;
   end
   pulse_reset(4);
   wait_done(30000);
@@ -652,7 +808,7 @@ task automatic run_secded();
     error("the double error was never injected");
   config_check(0, REG_STATUS, "after the double history error");
   config_check(0, REG_ERROR_COUNT, "after the double history error");
-  shared.error_count[1] = 7;
+  shared.error_count[1] = 16'(final_count[1]);
   config_check(1, REG_ERROR_COUNT);
   config_check(1, REG_STATUS);
 endtask

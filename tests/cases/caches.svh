@@ -51,6 +51,28 @@ function automatic void store_then_load(program_builder b, int core);
   record(b, A2);
 endfunction
 
+// a store that misses, and so allocates no line, then a load of the same word with 0 to 3 instructions
+// between; the load misses too and reads the word that the store wrote to memory
+function automatic void store_miss_then_load(program_builder b, int core);
+  b.li(S3, data_base(core) + 32'h2800);
+  for (int gap = 0; gap < 4; gap++) begin
+    for (int kind = 0; kind < 3; kind++) begin
+      int offset;
+      offset = 32 * (gap * 3 + kind) + 4 * kind;
+      b.li(A1, 32'h5E00_0000 + gap * 32'h100 + kind * 32'h11);
+      case (kind)
+        0: b.sw(A1, offset, S3);
+        1: b.sh(A1, offset + 2, S3);
+        default: b.sb(A1, offset + 1, S3);
+      endcase
+      for (int filler = 0; filler < gap; filler++)
+        b.addi(T0, T0, 1);
+      b.lw(A2, offset, S3);
+      record(b, A2);
+    end
+  end
+endfunction
+
 // a load misses in a set while the next store has already read that set and seen the line that the refill
 // replaces
 function automatic void refill_set(program_builder b, int core, int set, int gap, int size);
@@ -132,6 +154,7 @@ function automatic void program_caches(program_builder b, int core);
   clear_registers(b);
   replacement(b, core);
   store_then_load(b, core);
+  store_miss_then_load(b, core);
   for (int gap = 0; gap < 2; gap++)
     for (int size = 0; size < 3; size++)
       refill_set(b, core, 5 + 3 * gap + size, gap, size);

@@ -10,6 +10,7 @@ localparam int COMMAND_IRQ_CLEAR = 2;
 localparam int COMMAND_CACHE_ENABLE = 3;
 localparam int COMMAND_INJECT = 4;
 localparam int COMMAND_MARK = 5;
+localparam int COMMAND_HOLD = 6;
 
 localparam int IRQ_SOFTWARE = 1;
 localparam int IRQ_TIMER = 2;

@@ -108,9 +108,17 @@ function automatic void program_secded(program_builder b, int core);
   b.li(T2, 32'h600D);
   record(b, T2);
 
+  // every register, eight at a time; x31 takes the word of the waiting sync read before anything reads it
+  for (int batch = 0; batch < 4; batch++) begin
+    command(b, COMMAND_INJECT, 1 + batch);
+    sync_wait(b);
+    for (int register = 8 * batch + 1; register <= 8 * batch + 8 && register < 32; register++)
+      record(b, register);
+  end
+
   // a word of the data cache; the load that misses takes its word from the response, so the line is read
   // twice to read every word from the macro
-  command(b, COMMAND_INJECT, 1);
+  command(b, COMMAND_INJECT, 5);
   sync_wait(b);
   b.li(S2, data_base(core) + 32'h400);
   for (int pass = 0; pass < 2; pass++)
@@ -120,7 +128,7 @@ function automatic void program_secded(program_builder b, int core);
     end
 
   // a tag of the data cache
-  command(b, COMMAND_INJECT, 2);
+  command(b, COMMAND_INJECT, 6);
   sync_wait(b);
   b.li(S3, data_base(core) + 32'h800);
   b.lw(A0, 0, S3);
@@ -132,38 +140,61 @@ function automatic void program_secded(program_builder b, int core);
 
   // a word and a tag of the instruction cache; the wait and the call share a line that is already cached
   b.align(32);
-  command(b, COMMAND_INJECT, 3);
+  command(b, COMMAND_INJECT, 7);
   sync_wait(b);
   b.call("cold_one");
   b.nop();
   b.nop();
   record(b, A0);
+  b.call("cold_one");
+  record(b, A0);
   b.align(32);
-  command(b, COMMAND_INJECT, 4);
+  command(b, COMMAND_INJECT, 8);
   sync_wait(b);
   b.call("cold_two");
   b.nop();
   b.nop();
   record(b, A0);
+  b.call("cold_two");
+  record(b, A0);
+
+  // a tag fault armed ahead of an invalidation lands in the sweep's first entry, both ways of set 0; after a
+  // refill elsewhere the first miss in that set finds it, and a second miss there finds nothing more. The
+  // first pass arms nothing and brings the code into the cache, so that no refill comes before the sweep.
+  b.li(S5, 0);
+  b.align(32);
+  b.label("sweep_pass");
+  b.li(T6, (COMMAND_INJECT << 16) | 9);
+  b.add(T6, T6, S5);
+  b.sw(T6, SYNC_COMMAND, SYNC);
+  sync_wait(b);
+  b.fence_i();
+  b.call("set_three");
+  b.call("set_zero_one");
+  b.call("set_zero_two");
+  b.addi(S5, S5, 1);
+  b.li(T5, 2);
+  b.bne(S5, T5, "sweep_pass");
+  record(b, A0);
 
   // history copies: one bit alone, then with a rollback, then two bits and a rollback
-  command(b, COMMAND_INJECT, 5);
+  command(b, COMMAND_INJECT, 11);
   sync_wait(b);
   b.csrr(A0, CSR_MSCRATCH);
   record(b, A0);
   b.csrw(CSR_MSCRATCH, S0);
   // a rollback corrects the main copy; the history word keeps its fault until the field is written again
-  command(b, COMMAND_INJECT, 6);
+  command(b, COMMAND_INJECT, 12);
   sync_wait(b);
   b.csrr(A0, CSR_MSCRATCH);
   record(b, A0);
   b.csrw(CSR_MSCRATCH, S0);
-  command(b, COMMAND_INJECT, 7);
+  command(b, COMMAND_INJECT, 13);
   sync_wait(b);
   b.csrr(A0, CSR_MSCRATCH);
   record(b, A0);
   b.csrw(CSR_MSCRATCH, S0);
-  command(b, COMMAND_INJECT, 8);
+  command(b, COMMAND_INJECT, 14);
   sync_wait(b);
   b.csrr(A0, CSR_MSCRATCH);
   record(b, A0);
@@ -171,6 +202,18 @@ function automatic void program_secded(program_builder b, int core);
   trap_handler(b);
   cold_function(b, "cold_one", 16);
   cold_function(b, "cold_two", 32);
+  b.org(code_base(core) + 32'h4000);
+  b.label("set_zero_one");
+  b.addi(A0, ZERO, 5);
+  b.ret();
+  b.org(code_base(core) + 32'h4060);
+  b.label("set_three");
+  b.addi(A0, ZERO, 3);
+  b.ret();
+  b.org(code_base(core) + 32'h4800);
+  b.label("set_zero_two");
+  b.addi(A0, A0, 7);
+  b.ret();
 endfunction
 
 // both cores loop with misses, stores and divides; used where no fault may change the timing

@@ -259,6 +259,64 @@ function automatic void csrs(program_builder b);
   record(b, A0);
 endfunction
 
+// a store and a branch that is not taken carry the rd field of every register in turn, and no register
+// may change
+function automatic void unwritten_registers(program_builder b, int core);
+  b.li(T0, data_base(core) + 32'h700);
+  for (int register = 1; register < 32; register++) begin
+    b.sb(ZERO, register, T0);
+    b.branch_offset(3'b001, ZERO, ZERO, ((register >> 1) << 1) | ((register & 1) << 11));
+  end
+  for (int register = 1; register < 32; register++)
+    record(b, register);
+endfunction
+
+// minstret changes only by retirement and by a CSR write, and the write takes the place of its own
+// instruction's count; the immediates -1278 and -1150 equal the addresses of minstret and minstreth
+function automatic void counter_writes(program_builder b, int core);
+  b.li(T0, data_base(core) + 32'h802);
+  b.li(A1, 32'h1234_5678);
+  b.addi(A0, A1, -1278);
+  b.addi(A0, A1, -1150);
+  b.xori(A0, A1, -1278);
+  b.lw(A0, -1278, T0);
+  b.sw(A1, -1278, T0);
+  b.sb(A1, -1150, T0);
+  b.csrr(A2, CSR_MINSTRET);
+  record(b, A2);
+  b.csrr(A2, CSR_MINSTRETH);
+  record(b, A2);
+
+  // written values, then a carry into the upper half
+  b.li(A1, 32'hFFFF_FFF0);
+  b.csrw(CSR_MINSTRET, A1);
+  b.csrr(A2, CSR_MINSTRET);
+  record(b, A2);
+  b.li(A1, 32'h0000_0007);
+  b.csrw(CSR_MINSTRETH, A1);
+  b.li(A1, 32'hFFFF_FFF8);
+  b.csrw(CSR_MINSTRET, A1);
+  for (int index = 0; index < 10; index++)
+    b.addi(A0, A0, -1278);
+  b.csrr(A2, CSR_MINSTRETH);
+  record(b, A2);
+  b.csrr(A2, CSR_MINSTRET);
+  record(b, A2);
+
+  // set, clear and immediate forms
+  b.li(A1, 32'h0000_0F00);
+  b.csrrs(A2, CSR_MINSTRET, A1);
+  record(b, A2);
+  b.csrrc(A2, CSR_MINSTRET, A1);
+  record(b, A2);
+  b.csrrwi(A2, CSR_MINSTRET, 3);
+  record(b, A2);
+  b.csrr(A2, CSR_INSTRET);
+  record(b, A2);
+  b.csrr(A2, CSR_INSTRETH);
+  record(b, A2);
+endfunction
+
 // each trap is followed by no-operations, so that no load or store sits behind it
 function automatic void trap_guard(program_builder b);
   b.nop();
@@ -359,8 +417,10 @@ endfunction
 function automatic void program_isa(program_builder b, int core, int unsigned seed);
   prologue(b, core);
   clear_registers(b);
+  unwritten_registers(b, core);
   dependent_block(b, seed, 260);
   csrs(b);
+  counter_writes(b, core);
   b.li(S0, data_base(core) + 32'h400);
   sizes(b, S0, "cached");
   b.li(S0, result_base(core) + 32'h4000);

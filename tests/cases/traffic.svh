@@ -1,5 +1,6 @@
-// bursts of stores, uncached reads and cache misses until the bench answers the sync read with a non-zero word
-function automatic void program_traffic(program_builder b, int core);
+// bursts of stores, uncached reads and cache misses until the bench answers the sync read with a non-zero word;
+// with final bursts, twice a held sync read and then a run of stores that fills the core's request slots
+function automatic void program_traffic(program_builder b, int core, bit final_burst = 0);
   prologue(b, core);
   clear_registers(b);
   b.li(S0, result_base(core) + 32'h2000);
@@ -30,6 +31,27 @@ function automatic void program_traffic(program_builder b, int core);
   record(b, S3);
   sync_wait(b);
   b.beq(T6, ZERO, "loop");
+  // the first run of stores brings their code into the instruction cache
+  if (final_burst) begin
+    b.li(S4, 0);
+    b.label("burst");
+    b.beq(S4, ZERO, "burst_stores");
+    command(b, COMMAND_HOLD, 0);
+    sync_wait(b);
+    b.label("burst_stores");
+    b.li(RESULT, result_base(core) + 32'h3000);
+    b.li(T0, 6);
+    b.align(32);
+    b.label("burst_loop");
+    for (int index = 0; index < 4; index++)
+      b.sw(T0, 4 * index, RESULT);
+    b.addi(RESULT, RESULT, 16);
+    b.addi(T0, T0, -1);
+    b.bne(T0, ZERO, "burst_loop");
+    b.addi(S4, S4, 1);
+    b.li(T1, 3);
+    b.bne(S4, T1, "burst");
+  end
   epilogue(b);
   trap_handler(b);
 endfunction
