@@ -123,7 +123,7 @@ After reset each core runs from address ``0x0000_0000``. Both caches are enabled
 Memory link
 -----------
 
-The link has a request channel (cluster to controller) and a response channel (controller to cluster). A beat moves at an edge where its channel's ``valid`` and ``ready`` are both high. A sender that raises ``valid`` holds it and the data unchanged until the beat moves. ``ready`` may depend on ``valid``.
+The link has a request channel (cluster to controller) and a response channel (controller to cluster). A beat moves at an edge where its channel's ``valid`` and ``ready`` are both high. A sender that raises ``valid`` holds it and the data unchanged until the beat moves. While ``mem_req_valid`` is low, ``mem_req_data`` keeps the last beat sent. ``ready`` may depend on ``valid``.
 
 Traffic is in packets: a header beat and the number of data beats that its opcode gives. Packets never interleave on a channel, and the beats of one packet may be separated by idle cycles.
 
@@ -274,7 +274,7 @@ A core that finds a history word it cannot correct stops: it fetches and retires
 Error injection
 ~~~~~~~~~~~~~~~
 
-A write of ``INJECT`` arms one fault in core ``c``. Its fields:
+A write of ``INJECT`` arms one fault in core ``c``, and replaces a fault of that core that has not fired yet. Its fields:
 
 .. list-table::
    :header-rows: 1
