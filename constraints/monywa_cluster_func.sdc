@@ -53,14 +53,17 @@ set link_outputs [get_ports {mem_req_valid mem_req_data[*] mem_rsp_ready}]
 set south_inputs [get_ports {irq_external[*] irq_timer[*] irq_software[*] rst_core_n}]
 set fabric_inputs [get_ports {fabric_in[*]}]
 set fabric_outputs [get_ports {fabric_out[*]}]
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
 set clock_inputs [get_ports {clk_core clk_shadow clk_fabric}]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [concat $clock_inputs $link_inputs $south_inputs $fabric_inputs]
-set_load 0.010 [concat $link_outputs $fabric_outputs]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [concat $clock_inputs $scan_inputs $link_inputs $south_inputs $fabric_inputs]
+set_load 0.010 [concat $scan_outputs $link_outputs $fabric_outputs]
 set_max_transition 1.0 [current_design]
 
 # port budgets from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_core]
+set shadow_clock [at_mean_arrival clk_shadow]
 set fabric_clock [at_mean_arrival clk_fabric]
 
 # memory link, north
@@ -78,3 +81,20 @@ set_input_delay {*}$fabric_clock -max 5.0 $fabric_inputs
 set_input_delay {*}$fabric_clock -min 0.0 $fabric_inputs
 set_output_delay {*}$fabric_clock -max 4.5 $fabric_outputs
 set_output_delay {*}$fabric_clock -min 0.0 $fabric_outputs
+
+# scan chains, south
+# The chains are idle here, but the kit's scan flops time their scan input
+# whatever the scan enable, so each chain's ports keep a budget of half the
+# cycle on the chain's own clock (chains 0 to 10 on clk_core, 11 to 14 on
+# clk_shadow, 15 on clk_fabric).
+set core_chains { 0 1 2 3 4 5 6 7 8 9 10 }
+set shadow_chains { 11 12 13 14 }
+set fabric_chains { 15 }
+foreach { clock chains } [list $core_clock $core_chains $shadow_clock $shadow_chains $fabric_clock $fabric_chains] {
+  set inputs [get_ports [lmap chain $chains { string cat scan_in\[ $chain \] }]]
+  set outputs [get_ports [lmap chain $chains { string cat scan_out\[ $chain \] }]]
+  set_input_delay {*}$clock -max 4.0 $inputs
+  set_input_delay {*}$clock -min 0.0 $inputs
+  set_output_delay {*}$clock -max 4.0 $outputs
+  set_output_delay {*}$clock -min 0.0 $outputs
+}

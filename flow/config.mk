@@ -75,6 +75,10 @@ export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing
+# Timing is not repaired on the global routes: the repair there is slow and
+# judges estimated wires. The ECO stage repairs the routed, extracted design
+# instead.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export SKIP_INCREMENTAL_REPAIR = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

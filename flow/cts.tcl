@@ -7,6 +7,33 @@ read_sdc $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# clock inverters
+# Synthesis builds the falling-edge error sample registers from rising-edge
+# flops behind an inverter of drive 1, and the tree builder copies it next to
+# each register. Only cells of drive 4 and up may pass a clock, so every
+# inverter that drives a register's clock pin gets drive 4.
+set block [ord::get_db_block]
+set clock_inverter [[ord::get_db] findMaster sg13g2_inv_4]
+set swapped 0
+foreach inst [$block getInsts] {
+  if { ![regexp {^sg13g2_inv_[12]$} [[$inst getMaster] getName]] } {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if { $net eq "NULL" } {
+    continue
+  }
+  foreach term [$net getITerms] {
+    if { [[$term getMTerm] getName] eq "CLK" && [[[$term getInst] getMaster] isSequential] } {
+      $inst swapMaster $clock_inverter
+      incr swapped
+      break
+    }
+  }
+}
+puts "clock inverters: $swapped given drive 4"
+estimate_parasitics -placement
+
 # shadow phase
 # The shadow copies must see clk_shadow 1.2 ns after their main copies see
 # clk_core, so the two trees' mean insertion delays are matched at the slow
@@ -27,7 +54,6 @@ proc mean_insertion { clock } {
   return [expr { $total / $count }]
 }
 
-set block [ord::get_db_block]
 set delay_buffer sg13g2_buf_8
 set step 0.04
 for { set added 0 } { $added < 8 } { incr added } {
@@ -57,5 +83,6 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 unset_dont_use [get_lib_cells $hold_only]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 set_dont_use [get_lib_cells $hold_only]
+source $::env(PROJECT_DIR)/flow/shadow_hold.tcl
 detailed_placement
 check_placement -verbose

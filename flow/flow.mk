@@ -43,13 +43,15 @@ floorplan_config = design libraries floorplan
 place_inputs = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc \
   $(addprefix $(PROJECT_DIR)/flow/,global_place_post.tcl sram_capture.tcl scan_stitch.tcl resize.tcl)
 place_config = design libraries placement
-cts_inputs = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_SDC) $(PROJECT_DIR)/flow/cts.tcl
+cts_inputs = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_SDC) $(PROJECT_DIR)/flow/cts.tcl \
+  $(PROJECT_DIR)/flow/shadow_hold.tcl
 cts_config = design libraries clock_tree margins
 route_inputs = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(PROJECT_DIR)/flow/global_route.tcl
 route_config = design libraries margins routing
 final_inputs = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
 final_config = design libraries routing
 eco_inputs = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_SDC) $(PROJECT_DIR)/flow/eco.tcl \
+  $(PROJECT_DIR)/flow/shadow_hold.tcl \
   $(wildcard $(FLOW_ECO_SPEF))
 eco_config = design libraries margins routing
 
@@ -143,14 +145,15 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 
 # ECO on the routed database
 # The last setup, hold and slew misses are repaired on the routed database,
-# with sign-off's parasitics where a sign-off run has left them, and the
-# result is routed again and written as the final design of its own
+# and the result is routed again and written as the final design of its own
 # variant. It runs after every routing, also when there is nothing to
-# repair.
+# repair. The routed design is extracted with the kit's rules, unless
+# FLOW_ECO_SPEF names the slow corner's parasitics of a sign-off run on that
+# same routed design (the fast corner's file beside it is read too).
 FLOW_ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/monywa_cluster/eco
+FLOW_ECO_SPEF ?=
 config_value = $(shell sed -n 's/^export $(1) = //p' $(PROJECT_DIR)/flow/config.mk)
 TIME_STAGE = time -f 'Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB.'
-FLOW_ECO_SPEF ?= $(FLOW_WORK)/signoff.timing/parasitics/slow.spef
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
 
 $(FLOW_STAMPS)/eco.sum: $(FLOW_RESULTS)/6_final.odb
@@ -164,6 +167,7 @@ $(FLOW_ECO_RESULTS)/6_1_fill.odb: $(FLOW_STAMPS)/eco.sum $(FLOW_RESULTS)/6_final
 	  $(TIME_STAGE) $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_THREADS) $(PROJECT_DIR)/flow/eco.tcl \
 	  > $(FLOW_WORK)/logs/ihp-sg13g2/monywa_cluster/eco/6_0_eco.log 2>&1 || { tail -30 $(FLOW_WORK)/logs/ihp-sg13g2/monywa_cluster/eco/6_0_eco.log; exit 1; }
 	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_ECO_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_ECO_RESULTS)/5_route.sdc
 
 $(FLOW_ECO_RESULTS)/6_final.odb: $(FLOW_ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_final.sdc do-6_report
@@ -194,7 +198,38 @@ check-clock-insertion-fails: $(FLOW_RESULTS)/4_cts.odb
 	grep -q "clock insertion: FAIL" $(FLOW_WORK)/checks/clock_insertion_bad.log
 	@echo "the clock insertion check fails on a tree with a late clk_shadow root as it should"
 
-.PHONY: platform synth floorplan place placed-report early cts route final gds eco
+# hand-off views
+# GDS, LEF, Liberty and SPEF at each corner, netlist and constraints, from
+# the final design after the ECO. The timing models are made from a copy of
+# the functional constraints without the driving cells at the ports.
+HANDOFF_DIR = $(abspath $(FLOW_BUILD)/../handoff)
+HANDOFF_CORNERS = slow typ fast
+
+$(HANDOFF_DIR)/monywa_cluster.gds: $(FLOW_ECO_RESULTS)/6_final.gds $(PROJECT_DIR)/flow/handoff.tcl $(FLOW_SDC)
+	mkdir -p $(HANDOFF_DIR)
+	grep -v '^set_driving_cell' $(FLOW_SDC) > $(HANDOFF_DIR)/views.sdc
+	$(foreach corner,$(HANDOFF_CORNERS),PLATFORM_DIR=$(FLOW_PLATFORM) MACROS='$(FLOW_MACROS)' CORNER=$(corner) HANDOFF_DIR=$(HANDOFF_DIR) \
+	  HANDOFF_SDC=$(HANDOFF_DIR)/views.sdc DATABASE=$(FLOW_ECO_RESULTS)/6_final.odb FILL_CELLS='$(call config_value,FILL_CELLS)' \
+	  $(TIME_STAGE) $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_THREADS) $(PROJECT_DIR)/flow/handoff.tcl > $(HANDOFF_DIR)/$(corner).log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/$(corner).log; exit 1; };)
+	rm $(HANDOFF_DIR)/views.sdc
+	cp $(PROJECT_DIR)/constraints/monywa_cluster_func.sdc $(PROJECT_DIR)/constraints/monywa_cluster_shift.sdc $(HANDOFF_DIR)/
+	cp $< $@
+
+# timing of the routed design before and after the ECO, one corner a session
+.PHONY: route-timing eco-timing
+stage_timing = $(foreach corner,slow fast,PLATFORM_DIR=$(FLOW_PLATFORM) MACROS='$(FLOW_MACROS)' PROJECT_SDC=$(FLOW_SDC) \
+  DATABASE=$(1) PARASITICS=extraction CORNER=$(corner) \
+  $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_THREADS) $(PROJECT_DIR)/flow/report_timing.tcl > $(2)_$(corner).rpt 2>&1 \
+  || { tail -20 $(2)_$(corner).rpt; exit 1; };) grep -h WNS $(2)_slow.rpt $(2)_fast.rpt
+
+route-timing: $(FLOW_RESULTS)/6_final.odb
+	$(call stage_timing,$<,$(FLOW_REPORTS)/6_final_timing)
+
+eco-timing: $(FLOW_ECO_RESULTS)/6_final.odb
+	$(call stage_timing,$<,$(FLOW_WORK)/reports/ihp-sg13g2/monywa_cluster/eco/6_final_timing)
+
+.PHONY: platform synth floorplan place placed-report early cts route final gds eco handoff
 platform: $(FLOW_PLATFORM)/README
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -205,6 +240,7 @@ route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.odb
 gds: $(FLOW_RESULTS)/6_final.gds
 eco: $(FLOW_ECO_RESULTS)/6_final.gds
+handoff: $(HANDOFF_DIR)/monywa_cluster.gds
 
 # constraints and taps before routing, on the placed design
 early: $(FLOW_RESULTS)/3_place.def

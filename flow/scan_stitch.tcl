@@ -353,7 +353,15 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     error "no scan ports for chain $chain"
   }
 
-  set previous [port_net $input_port]
+  # port buffer
+  set input_buffer [odb::dbInst_create $block [$db findMaster $scan_out_buffer] "scan_in_buffer_$chain"]
+  set buffered [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$input_buffer findITerm A] connect [port_net $input_port]
+  [$input_buffer findITerm X] connect $buffered
+  $input_buffer setLocation {*}[center [lindex $registers 0]]
+  $input_buffer setPlacementStatus PLACED
+
+  set previous $buffered
   set wire 0
   set position [center [lindex $registers 0]]
   foreach inst $registers {

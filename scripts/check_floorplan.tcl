@@ -297,27 +297,31 @@ if { $overall > $limit } {
 }
 
 # regions
+# The cores' regions hold each core's cells in its half during global
+# placement and are dissolved before any buffer is added, so the placed
+# design has none. Each half is taken again from the macros, as the
+# floorplan makes it: from the core's outer edge to the inner edge of the
+# core's check macros. Its cells must lie inside it, and it may be no fuller
+# than the limit.
 foreach core { 0 1 } {
-  set region ""
-  set best 0
-  dict for { name record } $groups {
-    set count 0
-    foreach member [lindex $record 1] {
-      if { [core_of $member] eq $core } {
-        incr count
-      }
+  set edges {}
+  foreach macro $macros {
+    if { [core_of $macro] ne $core || ![string match RM_IHPSG13_1P_512x16_* [lindex [dict get $components $macro] 0]] } {
+      continue
     }
-    if { $count > $best } {
-      set region [lindex $record 0]
-      set group $name
-      set best $count
-    }
+    lassign [outline $macro] mx0 my0 mx1 my1
+    lappend edges [expr { $core == 0 ? $mx1 : $mx0 }]
   }
-  if { $region eq "" || ![dict exists $regions $region] } {
-    miss "core $core has no placement region"
+  if { [llength $edges] == 0 } {
+    miss "core $core has no check macro to bound its half"
     continue
   }
-  lassign [lmap value [dict get $regions $region] { um $value }] rx0 ry0 rx1 ry1
+  if { $core == 0 } {
+    lassign [list $core_x0 [tcl::mathfunc::max {*}$edges]] rx0 rx1
+  } else {
+    lassign [list [tcl::mathfunc::min {*}$edges] $core_x1] rx0 rx1
+  }
+  lassign [list $core_y0 $core_y1] ry0 ry1
   set free [expr { ($rx1 - $rx0) * ($ry1 - $ry0) }]
   foreach macro $macros {
     lassign [outline $macro] mx0 my0 mx1 my1
@@ -328,31 +332,26 @@ foreach core { 0 1 } {
     }
   }
   set inside 0.0
+  set outside {}
   foreach name $cells {
     lassign $box($name) x0 y0 x1 y1
     set x [expr { ($x0 + $x1) / 2 }]
     set y [expr { ($y0 + $y1) / 2 }]
-    if { $x >= $rx0 && $x <= $rx1 && $y >= $ry0 && $y <= $ry1 } {
+    set within [expr { $x >= $rx0 && $x <= $rx1 && $y >= $ry0 && $y <= $ry1 }]
+    if { $within } {
       set inside [expr { $inside + ($x1 - $x0) * ($y1 - $y0) }]
+    }
+    if { [core_of $name] eq $core && !$within } {
+      lappend outside $name
     }
   }
   set used [expr { $inside / $free }]
-  puts [format "region %s of core %s: cells %.0f um2 in %.0f um2 of rows, %.1f%%" $region $core $inside $free [expr { 100 * $used }]]
+  puts [format "half of core %s (%.1f to %.1f um): cells %.0f um2 in %.0f um2 of rows, %.1f%%" $core $rx0 $rx1 $inside $free [expr { 100 * $used }]]
   if { $used > $limit } {
-    miss [format "region %s is %.1f%% full, over %.0f%%" $region [expr { 100 * $used }] [expr { 100 * $limit }]]
+    miss [format "the half of core %s is %.1f%% full, over %.0f%%" $core [expr { 100 * $used }] [expr { 100 * $limit }]]
   }
-
-  # Repair adds buffers named after their loads that join no group, so the
-  # members of the region's group are what must lie inside it.
-  foreach name [lindex [dict get $groups $group] 1] {
-    if { ![dict exists $components $name] } {
-      miss "$name of group $group is not in the design"
-      continue
-    }
-    lassign [outline $name] x0 y0 x1 y1
-    if { $x0 < $rx0 - 0.01 || $x1 > $rx1 + 0.01 || $y0 < $ry0 - 0.01 || $y1 > $ry1 + 0.01 } {
-      miss "$name lies outside region $region"
-    }
+  if { [llength $outside] } {
+    miss "[llength $outside] cells of core $core lie outside its half, such as [lindex $outside 0]"
   }
 }
 

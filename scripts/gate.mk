@@ -6,7 +6,7 @@ PENDING = tclsh $(PROJECT_DIR)/scripts/pending.tcl $(PROJECT_DIR)/signoff/pendin
 
 # The gate follows the last stage that CI builds, and judges the latest
 # database that the flow has written.
-GATE_AFTER ?= $(FLOW_RESULTS)/3_place.odb
+GATE_AFTER ?= $(FLOW_ECO_RESULTS)/6_final.gds
 GATE_STAGES = 6_final 5_route 4_cts 3_place
 
 # both corners, macros included
@@ -21,11 +21,16 @@ GATE_RUN = $(OPENROAD_EXE) -exit -no_init -threads $(GATE_THREADS) $(PROJECT_DIR
 .PHONY: flow-gate flow-gate-fails
 flow-gate: $(GATE_AFTER)
 	mkdir -p $(GATE_WORK)
-	for stage in $(GATE_STAGES); do test -f $(FLOW_RESULTS)/$$stage.odb && break; done; \
-	test -f $(FLOW_RESULTS)/$$stage.odb || { echo "the flow has written no database from placement on"; exit 1; }; \
-	case $$stage in 5_*|6_*) report=$(FLOW_REPORTS)/5_route_drc.rpt ;; *) report= ;; esac; \
+	if [ -f $(FLOW_ECO_RESULTS)/6_final.odb ]; then \
+	  database=$(FLOW_ECO_RESULTS)/6_final.odb; report=$(FLOW_WORK)/reports/ihp-sg13g2/monywa_cluster/eco/6_0_eco_drc.rpt; \
+	else \
+	  for stage in $(GATE_STAGES); do test -f $(FLOW_RESULTS)/$$stage.odb && break; done; \
+	  test -f $(FLOW_RESULTS)/$$stage.odb || { echo "the flow has written no database from placement on"; exit 1; }; \
+	  database=$(FLOW_RESULTS)/$$stage.odb; \
+	  case $$stage in 5_*|6_*) report=$(FLOW_REPORTS)/5_route_drc.rpt ;; *) report= ;; esac; \
+	fi; \
 	set -o pipefail; \
-	$(PENDING) $(GATE_KEYS) -- env $(GATE_ENV) ODB_FILE=$(FLOW_RESULTS)/$$stage.odb SDC_FILE=$(FLOW_SDC) DRC_REPORT=$$report \
+	$(PENDING) $(GATE_KEYS) -- env $(GATE_ENV) ODB_FILE=$$database SDC_FILE=$(FLOW_SDC) DRC_REPORT=$$report \
 	  $(GATE_RUN) | tee $(GATE_WORK)/flow_gate.log
 
 # The bad case is the placed database with the east macro half beyond the
