@@ -7,7 +7,7 @@ EQUIVALENCE_BUDGET ?= 1800
 # The last netlist of the flow: the routed one once the flow writes it, else
 # the placed one, which carries the stitched chains.
 PLACED_NETLIST = $(CHECKS_WORK)/3_place.v
-NETLIST ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.v) $(PLACED_NETLIST))
+NETLIST ?= $(firstword $(wildcard $(FLOW_ECO_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.v) $(PLACED_NETLIST))
 SYNTHESIS_STAGES ?= $(FLOW_RESULTS)/1_2_stages
 EQUIVALENCE_LIBS = $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,$(FLOW_MACROS),$(FLOW_PLATFORM)/lib/$(macro)_slow_1p08V_125C.lib)
