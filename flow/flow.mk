@@ -235,6 +235,14 @@ synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.def
 placed-report: $(FLOW_REPORTS)/3_placed_timing.rpt $(FLOW_WORK)/placed.png
+
+# picture of the final design
+$(FLOW_WORK)/routed.png: $(FLOW_ECO_RESULTS)/6_final.gds $(PROJECT_DIR)/flow/save_image.tcl
+	PLATFORM_DIR=$(FLOW_PLATFORM) MACROS='$(FLOW_MACROS)' DEF_FILE=$(FLOW_ECO_RESULTS)/6_final.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init $(PROJECT_DIR)/flow/save_image.tcl > $(FLOW_WORK)/logs/ihp-sg13g2/monywa_cluster/eco/6_2_image.log 2>&1
+
+.PHONY: routed-picture
+routed-picture: $(FLOW_WORK)/routed.png
 cts: $(FLOW_RESULTS)/4_cts.odb
 route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.odb
