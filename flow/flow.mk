@@ -46,7 +46,8 @@ place_config = design libraries placement
 cts_inputs = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_SDC) $(PROJECT_DIR)/flow/cts.tcl \
   $(PROJECT_DIR)/flow/shadow_hold.tcl
 cts_config = design libraries clock_tree margins
-route_inputs = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(PROJECT_DIR)/flow/global_route.tcl
+route_inputs = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(PROJECT_DIR)/flow/global_route.tcl \
+  $(PROJECT_DIR)/flow/macro_diodes.tcl
 route_config = design libraries margins routing
 final_inputs = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
 final_config = design libraries routing
