@@ -390,6 +390,11 @@ Each core's logic is placed in its own region, with the data flowing from the in
 
 The outline follows from the area of cells and macros A, as a core area of A / 0.62, a width of sqrt(1.5 x A / 0.62) and a height of sqrt(A / (1.5 x 0.62)). The requirements' 2.6 mm2 gives 4.19 mm2, or about 2,510 by 1,675 um. The cell area estimated under Derived sizes, 2.1 mm2 with 0.98 mm2 of macros, gives A of about 3.1 mm2, 5.0 mm2 of core and about 2,730 by 1,820 um. The first full synthesis sets the frozen outline.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen. Synthesis of the frozen RTL (flow_run10) gives 105,920 cells and 2,783,030 um2 of cells and macros, 1,799,427 um2 of it in standard cells. At 62% utilization and 1.5:1 this gives a core of 458 rows and 5,410 sites, 2,596.80 by 1,731.24 um (4.496 mm2, 61.9% used), and with four rows of margin at the north and south edges and 22.56 um at the east and west edges a die of 2,641.92 by 1,761.48 um (4.654 mm2, 1.4998:1). The flow configuration sets this outline from flow_run10 on. Later RTL changes need a reason from a report, a review or a failing test, and are recorded with it.
+
 With the macros in place, each core's region is about 1.15 by 1.2 mm at the requirements' outline and larger at the derived one. A core's cells take about 1.0 mm2 before the tree, repairs and hold padding, which add 15 to 25% (estimate). Utilization is therefore checked for each region as well as overall, and the floorplan check holds the placed design to it. The memory link and clock pins sit in the north gap between the halves, and the interrupt, reset and scan pins in the south gap, because the macros along both edges block the vertical layers below Metal5. The pin order is in the Integration notes.
 
 Power grid

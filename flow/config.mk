@@ -27,9 +27,16 @@ export DONT_USE_CELLS = $(call cell_list,$(PLATFORM_DIR)/cells/dont_use.txt $(PL
 export CLOCK_CELLS = $(call cell_list,$(PLATFORM_DIR)/cells/clock.txt)
 
 # floorplan
-# The outline follows from the synthesized area until RTL freeze, when
-# DIE_AREA and CORE_AREA are set here and the hook takes them as they are.
+# The outline followed from the synthesized area until RTL freeze. It is now
+# the frozen outline, which the hook takes as it is: the synthesized cells and
+# the twelve macros (2,783,030 um2 in flow_run10, the frozen RTL) at 62% of the
+# core, 1.5:1, rounded up to whole rows and sites, with four rows of margin at
+# the north and south edges and 22.56 um at the east and west edges. It is the
+# outline that the hook computed in every run since flow_run1. The utilization
+# stays for the hook's own computation, which runs only without an outline.
 export FLOORPLAN_UTILIZATION = 0.62
+export DIE_AREA = 0 0 2641.92 1761.48
+export CORE_AREA = 22.56 15.12 2619.36 1746.36
 export FLOORPLAN_ASPECT = 1.5
 export FLOORPLAN_COLUMN_GAP = 40
 export FLOORPLAN_CENTRE_WIDTH = 200
