@@ -1,6 +1,9 @@
 # place and route
 export OPENROAD_EXE := $(shell command -v laypnr)
 export PNR_TOOL = laypnr
+# Each stage reads this file in place of the layer table (the flow's
+# LAYER_PARASITICS_FILE): laypnr's estimates then follow the extraction rules.
+export LAYER_PARASITICS_FILE := $(PROJECT_DIR)/tools/layer_parasitics.tcl
 
 # synthesis
 # The script reads its inputs from the flow's variables and writes the
