@@ -85,12 +85,17 @@ set_output_delay {*}$fabric_clock -min 0.0 $fabric_outputs
 # scan chains, south
 # The chains are idle here, but the kit's scan flops time their scan input
 # whatever the scan enable, so each chain's ports keep a budget of half the
-# cycle on the chain's own clock (chains 0 to 10 on clk_core, 11 to 14 on
-# clk_shadow, 15 on clk_fabric).
+# cycle on the chain's own clock edge (chains 0 to 10 on clk_core, 11 to 13 on
+# clk_shadow, 14 on the falling edge of clk_shadow, which clocks the error
+# sample registers, and 15 on clk_fabric). Chain 14's budget counts from the
+# falling edge, since a budget from the rising edge would leave its first and
+# last register no time at all.
 set core_chains { 0 1 2 3 4 5 6 7 8 9 10 }
-set shadow_chains { 11 12 13 14 }
+set shadow_chains { 11 12 13 }
+set shadow_fall_chains { 14 }
 set fabric_chains { 15 }
-foreach { clock chains } [list $core_clock $core_chains $shadow_clock $shadow_chains $fabric_clock $fabric_chains] {
+set shadow_fall_clock [concat $shadow_clock -clock_fall]
+foreach { clock chains } [list $core_clock $core_chains $shadow_clock $shadow_chains $shadow_fall_clock $shadow_fall_chains $fabric_clock $fabric_chains] {
   set inputs [get_ports [lmap chain $chains { string cat scan_in\[ $chain \] }]]
   set outputs [get_ports [lmap chain $chains { string cat scan_out\[ $chain \] }]]
   set_input_delay {*}$clock -max 4.0 $inputs

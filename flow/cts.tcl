@@ -81,7 +81,10 @@ set hold_only [lsearch -all -inline -not -regexp [split [read $channel] \n] {^#|
 close $channel
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 unset_dont_use [get_lib_cells $hold_only]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# Hold repair may add buffers up to 40% of the cells' count: with the default
+# of 20% it stopped at -0.81 ns (flow_run10), which left the rest to the ECO
+# on the routed design, where the rows are full.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40
 set_dont_use [get_lib_cells $hold_only]
 source $::env(PROJECT_DIR)/flow/shadow_hold.tcl
 detailed_placement

@@ -69,10 +69,10 @@ foreach inst [$block getInsts] {
 }
 
 # repair
-# Slew, capacitance and fanout first, then setup, then hold with the delay
-# cells freed for hold alone, each to the flow's margins. A step runs only
-# where something misses, since the design repair also buffers nets that
-# break no limit (445 of them on a routed design without a miss).
+# Slew, capacitance and fanout first, then hold, each to the flow's margins.
+# A step runs only where something misses, since the design repair also
+# buffers nets that break no limit (445 of them on a routed design without a
+# miss).
 remove_fillers
 global_route -start_incremental
 set electrical [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count] }]
@@ -80,14 +80,21 @@ lappend report "$electrical slew, capacitance and fanout misses"
 if { $electrical > 0 } {
   repair_design
 }
-if { [worst_slack -max] < $::env(SETUP_SLACK_MARGIN) } {
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-}
+# Setup is not repaired here. On the routed designs of flow_run8 to
+# flow_run12 the setup repair made no setup move, and in flow_run12 it put
+# in eleven hold buffers on its own that cost 0.16 ns of setup. Setup is
+# repaired at placement and behind the clock tree, on estimates that follow
+# the extraction rules.
+# Hold is mended by the hold padding of the clock tree stage alone, one
+# delay cell at a pin or on a short branch for each round, where setup
+# keeps room for it. The design's parasitics stay the extracted ones: a
+# new cell stands beside the pin that it drives. The general hold repair is
+# not run here: on the extracted design it took a new net for a wire of
+# none, and put a delay cell of drive 1 on a net of 0.48 pF (flow_run12).
 if { [worst_slack -min] < $::env(HOLD_SLACK_MARGIN) } {
-  unset_dont_use [get_lib_cells $hold_only]
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40
-  set_dont_use [get_lib_cells $hold_only]
-  set ::shadow_hold_rounds 1
+  set ::shadow_hold_rounds 2
+  set ::shadow_branch_rounds 8
+  set ::shadow_hold_routed 1
   source $::env(PROJECT_DIR)/flow/shadow_hold.tcl
 }
 detailed_placement

@@ -9,7 +9,13 @@ foreach macro $::env(MACROS) {
 }
 read_db $results/3_place.odb
 read_sdc $::env(PROJECT_SDC)
-source $platform/setRC.tcl
+# the layer table, or the flow's own parasitics file where the tool settings
+# name one (LAYER_PARASITICS_FILE), as every stage of the flow reads it
+if { [info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne "" } {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $platform/setRC.tcl
+}
 estimate_parasitics -placement
 
 puts "worst setup slack [format %.3f [worst_slack -max]] ns"

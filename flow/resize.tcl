@@ -98,3 +98,13 @@ puts "reset trees: [llength $buffers] buffers taken out, $made buffers in $trees
 # The scan enable has its own tree from the chain stitch, so the repair
 # leaves the nets of ports under case analysis alone and keeps one tree.
 repair_design
+
+# setup repair on the placement
+# The placement's own repair mends only slew and capacitance, and left cells of
+# drive 1 on loaded nets of the worst paths (flow_run10: the instruction tag
+# macro's read enable at -0.64 ns, 1.3 ns of it in its first two cells).
+# Setup is repaired here to zero slack, with ideal clocks, before detailed
+# placement, so that the placed slack is that of a sized design. (The flow's
+# margins are not passed to the placement stage.)
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0

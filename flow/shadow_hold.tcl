@@ -12,14 +12,24 @@ set long_delay sg13g2_dlygate4sd3_1
 set short_delay sg13g2_dlygate4sd1_1
 set long_room 0.8
 set short_room 0.4
+# setup slack that the net driving a short branch keeps for the new load
+set driver_room 0.2
 
 # The same holds for the shadow banks' clock gates, and for any other data
 # pin of a register, gate or macro whose own setup leaves room.
 set shadow_pins {}
 foreach pin [all_registers -data_pins] {
-  if { [regexp {^(D|GATE|A_.*)$} [get_property $pin lib_pin_name]] } {
+  if { [regexp {^(D|SCD|GATE|A_.*)$} [get_property $pin lib_pin_name]] } {
     lappend shadow_pins $pin
   }
+}
+
+# A delay cell goes beside the pin that it drives, so that the wire to the
+# rest of the net stays where it was and the cell drives no long wire.
+proc beside_pin { pin } {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  return [list [expr { double($x) / $micron }] [expr { double($y) / $micron }]]
 }
 
 unset_dont_use [get_lib_cells [list $long_delay $short_delay]]
@@ -34,7 +44,12 @@ for { set round 1 } { $round <= $rounds } { incr round } {
       continue
     }
     set setup [get_property $pin slack_max]
-    if { $hold_margin - $hold > 0.15 && $setup >= $long_room } {
+    # The cell's input loads the net's driver, which keeps some setup room.
+    set drivers [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    set driver_setup [expr { [llength $drivers] ? [get_property [lindex $drivers 0] slack_max] : $setup }]
+    if { ![string is double -strict $driver_setup] || $driver_setup < $driver_room } {
+      incr blocked
+    } elseif { $hold_margin - $hold > 0.15 && $setup >= $long_room } {
       lappend plan $pin $long_delay
     } elseif { $setup >= $short_room } {
       lappend plan $pin $short_delay
@@ -47,10 +62,77 @@ for { set round 1 } { $round <= $rounds } { incr round } {
     break
   }
   foreach { pin cell } $plan {
-    insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name shadow_hold -net_name shadow_hold
+    insert_buffer -buffer_cell $cell -load_pins $pin -location [beside_pin $pin] -buffer_name shadow_hold -net_name shadow_hold
     incr added
   }
-  estimate_parasitics -placement
+  # On a routed design the extracted parasitics stay (see the ECO).
+  if { ![info exists ::shadow_hold_routed] } {
+    estimate_parasitics -placement
+  }
+}
+puts "shadow hold: $added delay cells in front of shadow copies"
+
+# hold on the short branch
+# Where a pin still misses hold and its own setup leaves no room, the delay
+# goes further back on its shortest path: at the last input pin, counted back
+# from the pin, through which every long path still has room for the cell.
+# Such a pin lies on a short branch that joins the long paths later, as a
+# counter's low bits do on the way to its high bits (flow_run10: a carry
+# input with 4.95 ns of setup slack on the shortest path into a shadow copy
+# with 0.81 ns). The cell delays only that branch.
+set branch_added 0
+set branch_rounds [expr { [info exists ::shadow_branch_rounds] ? $::shadow_branch_rounds : 12 }]
+for { set round 1 } { $round <= $branch_rounds } { incr round } {
+  set plan {}
+  set unplaced 0
+  foreach pin $shadow_pins {
+    set hold [get_property $pin slack_min]
+    if { ![string is double -strict $hold] || $hold >= $hold_margin } {
+      continue
+    }
+    set cell ""
+    set points [get_property [lindex [find_timing_paths -path_delay min -to $pin -group_path_count 1] 0] points]
+    set reversed [lreverse [lrange $points 0 end-1]]
+    for { set index 0 } { $index < [llength $reversed] - 1 } { incr index } {
+      set branch [get_property [lindex $reversed $index] pin]
+      if { [get_property $branch direction] ne "input" || [get_property $branch is_port] } {
+        continue
+      }
+      set setup [get_property $branch slack_max]
+      # The cell's input loads the net that drives the branch, so that net's
+      # driver must keep some setup room as well.
+      set driver_setup [get_property [get_property [lindex $reversed [expr { $index + 1 }]] pin] slack_max]
+      if { ![string is double -strict $setup] || ![string is double -strict $driver_setup] || $driver_setup < $driver_room } {
+        continue
+      }
+      if { $hold_margin - $hold > 0.15 && $setup >= $long_room } {
+        set cell $long_delay
+      } elseif { $setup >= $short_room } {
+        set cell $short_delay
+      }
+      if { $cell ne "" } {
+        break
+      }
+    }
+    if { $cell eq "" } {
+      incr unplaced
+    } elseif { ![dict exists $plan [get_full_name $branch]] } {
+      dict set plan [get_full_name $branch] [list $branch $cell]
+    }
+  }
+  puts "shadow hold: branch round $round, [dict size $plan] delay cells, $unplaced pins without a branch with room"
+  if { [dict size $plan] == 0 } {
+    break
+  }
+  dict for { name entry } $plan {
+    lassign $entry branch cell
+    insert_buffer -buffer_cell $cell -load_pins $branch -location [beside_pin $branch] -buffer_name shadow_branch -net_name shadow_branch
+    incr branch_added
+  }
+  # On a routed design the extracted parasitics stay (see the ECO).
+  if { ![info exists ::shadow_hold_routed] } {
+    estimate_parasitics -placement
+  }
 }
 set_dont_use [get_lib_cells [list $long_delay $short_delay]]
-puts "shadow hold: $added delay cells in front of shadow copies"
+puts "shadow hold: $branch_added delay cells on short branches"

@@ -28,7 +28,13 @@ read_db $::env(DATABASE)
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+# the layer table, or the flow's own parasitics file where the tool settings
+# name one (LAYER_PARASITICS_FILE), as every stage of the flow reads it
+if { [info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne "" } {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $platform/setRC.tcl
+}
 estimate_parasitics -placement
 
 # mean insertion delay
