@@ -12,24 +12,40 @@ set long_delay sg13g2_dlygate4sd3_1
 set short_delay sg13g2_dlygate4sd1_1
 set long_room 0.8
 set short_room 0.4
-# setup slack that the net driving a short branch keeps for the new load
+# On the routed design, the net that drives a padded pin keeps 0.2 ns of
+# setup slack for the new load: in flow_run12's ECO the loads of cells on
+# short branches slowed the divider's carry chain by 0.6 ns. Behind the tree
+# no room is asked: with 0.2 ns there, 635 pins were left without a branch
+# and routed hold fell to -0.68 ns (flow_run13).
 set driver_room 0.2
+proc driver_short { setup } {
+  if { ![info exists ::shadow_hold_routed] } {
+    return 0
+  }
+  expr { ![string is double -strict $setup] || $setup < $::driver_room }
+}
 
 # The same holds for the shadow banks' clock gates, and for any other data
 # pin of a register, gate or macro whose own setup leaves room.
 set shadow_pins {}
 foreach pin [all_registers -data_pins] {
-  if { [regexp {^(D|SCD|GATE|A_.*)$} [get_property $pin lib_pin_name]] } {
+  if { [regexp {^(D|GATE|A_.*)$} [get_property $pin lib_pin_name]] } {
     lappend shadow_pins $pin
   }
 }
 
-# A delay cell goes beside the pin that it drives, so that the wire to the
-# rest of the net stays where it was and the cell drives no long wire.
-proc beside_pin { pin } {
+# On the routed design a delay cell goes beside the pin that it drives, so
+# that the wire to the rest of the net stays where it was and the cell drives
+# no long wire (flow_run12: a cell placed by default drove 0.063 pF of the
+# net's wire). Behind the tree the tool places it, since with every cell
+# beside its pin routed setup fell from -0.55 to -1.31 ns (flow_run14).
+proc place_option { pin } {
+  if { ![info exists ::shadow_hold_routed] } {
+    return {}
+  }
   set micron [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-  return [list [expr { double($x) / $micron }] [expr { double($y) / $micron }]]
+  return [list -location [list [expr { double($x) / $micron }] [expr { double($y) / $micron }]]]
 }
 
 unset_dont_use [get_lib_cells [list $long_delay $short_delay]]
@@ -47,7 +63,7 @@ for { set round 1 } { $round <= $rounds } { incr round } {
     # The cell's input loads the net's driver, which keeps some setup room.
     set drivers [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
     set driver_setup [expr { [llength $drivers] ? [get_property [lindex $drivers 0] slack_max] : $setup }]
-    if { ![string is double -strict $driver_setup] || $driver_setup < $driver_room } {
+    if { [driver_short $driver_setup] } {
       incr blocked
     } elseif { $hold_margin - $hold > 0.15 && $setup >= $long_room } {
       lappend plan $pin $long_delay
@@ -62,7 +78,7 @@ for { set round 1 } { $round <= $rounds } { incr round } {
     break
   }
   foreach { pin cell } $plan {
-    insert_buffer -buffer_cell $cell -load_pins $pin -location [beside_pin $pin] -buffer_name shadow_hold -net_name shadow_hold
+    insert_buffer -buffer_cell $cell -load_pins $pin {*}[place_option $pin] -buffer_name shadow_hold -net_name shadow_hold
     incr added
   }
   # On a routed design the extracted parasitics stay (see the ECO).
@@ -102,7 +118,7 @@ for { set round 1 } { $round <= $branch_rounds } { incr round } {
       # The cell's input loads the net that drives the branch, so that net's
       # driver must keep some setup room as well.
       set driver_setup [get_property [get_property [lindex $reversed [expr { $index + 1 }]] pin] slack_max]
-      if { ![string is double -strict $setup] || ![string is double -strict $driver_setup] || $driver_setup < $driver_room } {
+      if { ![string is double -strict $setup] || [driver_short $driver_setup] } {
         continue
       }
       if { $hold_margin - $hold > 0.15 && $setup >= $long_room } {
@@ -126,7 +142,7 @@ for { set round 1 } { $round <= $branch_rounds } { incr round } {
   }
   dict for { name entry } $plan {
     lassign $entry branch cell
-    insert_buffer -buffer_cell $cell -load_pins $branch -location [beside_pin $branch] -buffer_name shadow_branch -net_name shadow_branch
+    insert_buffer -buffer_cell $cell -load_pins $branch {*}[place_option $branch] -buffer_name shadow_branch -net_name shadow_branch
     incr branch_added
   }
   # On a routed design the extracted parasitics stay (see the ECO).
