@@ -94,14 +94,86 @@ Each run of the flow at full size is listed here, with a record of its own for e
      - 0 (1,132 tracks)
      - 0
      - 2,528,806
+   * - flow_run10
+     - routed, GDS
+     - -1.046
+     - -986.08
+     - -0.664
+     - 0 (623 tracks)
+     - 0
+     - 2,685,144
+   * - flow_run10 ECO
+     - ECO, routed, GDS
+     - -1.107
+     - -1,136.15
+     - +0.014
+     - 0
+     - 0
+     - 2,749,515
+   * - flow_run11
+     - routed, GDS
+     - -0.503
+     - -138.87
+     - -0.437
+     - 0 (493 tracks)
+     - 0
+     - 2,676,681
+   * - flow_run11 ECO
+     - ECO, routed, GDS
+     - -0.696
+     - -321.03
+     - -0.407
+     - 0
+     - 0
+     - 2,785,716
+   * - flow_run12
+     - routed, GDS; ECO trials
+     - -0.552
+     - -158.95
+     - -0.172
+     - 0 (567 tracks)
+     - 0
+     - 2,795,786
+   * - flow_run13
+     - routed, GDS
+     - -0.510
+     - -139.11
+     - -0.675
+     - 0 (not kept)
+     - 0
+     - not kept
+   * - flow_run14
+     - routed, GDS
+     - -1.310
+     - -1,406.42
+     - -0.631
+     - 0 (not kept)
+     - 0
+     - not kept
+   * - flow_run15
+     - routed, GDS
+     - -0.552
+     - -158.95
+     - -0.172
+     - 0 (567 tracks)
+     - 0
+     - 2,795,786
+   * - flow_run15 ECO
+     - ECO, routed, GDS
+     - -0.658
+     - -279.13
+     - -0.143
+     - 0
+     - 0
+     - 2,809,357
 
-Cell area is that of the placed standard cells. The twelve macros add 983,603 um2 in every run, in a core of 2,596.80 by 1,731.24 um (4,495,684 um2) and a die of 2,641.92 by 1,761.48 um.
+Cell area is that of the placed standard cells up to flow_run9, and from flow_run10 on that of the routed design's standard cells (its design area less the macros). The twelve macros add 983,603 um2 in every run, in a core of 2,596.80 by 1,731.24 um (4,495,684 um2) and a die of 2,641.92 by 1,761.48 um.
 
 flow_run1 to flow_run3 were repaired against constraints that had lost the shadow multicycle on flops in the scan swap, as flow_run4.rst explains; their slack was read with the constraints as committed.
 
 .. image:: placed_flow_run4.png
    :alt: placed layout of flow_run4, core 0 in the west half and core 1 in the east half
 
-The records are flow_run1.rst (first synthesis and placement at full size), flow_run2.rst (slew limit and reset buffers taken out), flow_run3.rst (reset trees built by location), flow_run4.rst (constraints kept through the scan swap, and cells by unit), flow_run5.rst (scan chains stitched after global placement), flow_run6.rst (regions dissolved after global placement, SRAM capture registers at the pins), flow_run7.rst (clock tree, shadow phase and first routing), flow_run8.rst (shadow copies padded on their own branch, the ECO and the sign-off command's timing groups) and flow_run9.rst (layer RC table scaled to extraction).
+The records are flow_run1.rst (first synthesis and placement at full size), flow_run2.rst (slew limit and reset buffers taken out), flow_run3.rst (reset trees built by location), flow_run4.rst (constraints kept through the scan swap, and cells by unit), flow_run5.rst (scan chains stitched after global placement), flow_run6.rst (regions dissolved after global placement, SRAM capture registers at the pins), flow_run7.rst (clock tree, shadow phase and first routing), flow_run8.rst (shadow copies padded on their own branch, the ECO and the sign-off command's timing groups) flow_run9.rst (layer RC table scaled to extraction), flow_run10.rst (frozen outline, diodes at the SRAM inputs, the first CI dry run of the routed flow), flow_run11.rst (estimates from the extraction rules, chain 14 budgeted on its edge, the sign-off command's timing groups), flow_run12.rst (setup repair at placement, hold padding on short branches, three ways of the ECO), flow_run13.rst (flow_run13 and flow_run14: where the hold padding puts its cells) and flow_run15.rst (the design of record and its whole sign-off run).
 
-No routed run meets setup. Up to flow_run8 the layer RC table that placement and the tree's repair use gave 8 to 26% less capacitance than extraction, so the routed design was up to 0.9 ns slower than those steps saw; flow_run9 scales the table and misses by 0.50 ns once routed. flow_run8's ECO leaves 0.02 ns of hold at the fast corner by the project's extraction and 0.10 ns by the sign-off command's. These misses are open.
+No routed run meets setup. Up to flow_run10 the place and route tool estimated wires from a layer RC table that gave 8 to 26% less capacitance than extraction, so the routed design was up to 0.9 ns slower than the repairs had seen; from flow_run11 on its estimates follow the extraction rules, and routed setup is about half. From flow_run12 on, setup is repaired at placement and hold is padded on the short branches of the shadow copies' paths. The design of record, flow_run15, misses setup by 0.66 ns and fast-corner hold by 0.14 ns after its ECO by the project's extraction; its whole sign-off run is in flow_run15.rst. These misses are open.

@@ -71,23 +71,26 @@ rc-correlation-fails: $(CORR_WORK)/rc_correlation.log
 	@echo "the RC correlation passes a table of the extracted values and fails it with one layer 10% off, as it should"
 
 # stage predictions
-# Each stage's database is timed as that stage saw it, and the routed one
-# with its parasitics.
+# Each stage's database is timed as that stage saw it, with the wire
+# estimates that the flow's stages use (the tool settings' layer parasitics
+# file where they name one, else the layer table), and the routed one with
+# its parasitics.
+STAGE_ESTIMATES = $(or $(LAYER_PARASITICS_FILE),$(CORR_TABLE))
 stage_time = env SLOW_LIB_FILES='$(GATE_SLOW_LIBS)' FAST_LIB_FILES='$(GATE_FAST_LIBS)' SDC_FILE=$(FLOW_SDC) \
-  RC_TABLE=$(CORR_TABLE) SLOW_SPEF=$(CORR_SLOW_SPEF) FAST_SPEF=$(CORR_FAST_SPEF) ODB_FILE=$(1) \
+  PLATFORM_DIR=$(FLOW_PLATFORM) RC_TABLE=$(STAGE_ESTIMATES) SLOW_SPEF=$(CORR_SLOW_SPEF) FAST_SPEF=$(CORR_FAST_SPEF) ODB_FILE=$(1) \
   $(OPENROAD_EXE) -exit -no_init -threads $(CORR_THREADS) $(PROJECT_DIR)/scripts/stage_slack.tcl \
   > $(2).new 2>&1 || { tail -20 $(2).new; exit 1; }; mv $(2).new $(2)
 
-$(CORR_WORK)/stage_3_place.rpt: $(FLOW_RESULTS)/3_place.odb $(PROJECT_DIR)/scripts/stage_slack.tcl $(CORR_TABLE) $(FLOW_SDC)
+$(CORR_WORK)/stage_3_place.rpt: $(FLOW_RESULTS)/3_place.odb $(PROJECT_DIR)/scripts/stage_slack.tcl $(CORR_TABLE) $(STAGE_ESTIMATES) $(FLOW_SDC)
 	mkdir -p $(CORR_WORK)
 	$(call stage_time,$<,$@)
 
-$(CORR_WORK)/stage_4_cts.rpt: $(FLOW_RESULTS)/4_cts.odb $(PROJECT_DIR)/scripts/stage_slack.tcl $(CORR_TABLE) $(FLOW_SDC)
+$(CORR_WORK)/stage_4_cts.rpt: $(FLOW_RESULTS)/4_cts.odb $(PROJECT_DIR)/scripts/stage_slack.tcl $(CORR_TABLE) $(STAGE_ESTIMATES) $(FLOW_SDC)
 	mkdir -p $(CORR_WORK)
 	$(call stage_time,$<,$@)
 
 # The global routes are written by the routing stage.
-$(CORR_WORK)/stage_5_1_grt.rpt: $(FLOW_RESULTS)/5_route.odb $(PROJECT_DIR)/scripts/stage_slack.tcl $(CORR_TABLE) $(FLOW_SDC)
+$(CORR_WORK)/stage_5_1_grt.rpt: $(FLOW_RESULTS)/5_route.odb $(PROJECT_DIR)/scripts/stage_slack.tcl $(CORR_TABLE) $(STAGE_ESTIMATES) $(FLOW_SDC)
 	mkdir -p $(CORR_WORK)
 	$(call stage_time,$(FLOW_RESULTS)/5_1_grt.odb,$@)
 
