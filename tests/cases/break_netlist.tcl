@@ -35,14 +35,39 @@ if { $mode eq "cut" } {
   set target [lindex $members [expr { [llength $members] / 2 }]]
 }
 
+# In gate mode an optional pattern names registers: the gate changed is then
+# the first one whose output drives the D pin of such a register, so that the
+# change reaches a port within a cycle.
+set feeds {}
+if { $mode eq "gate" && [llength $argv] > 5 } {
+  set register_pattern [lindex $argv 5]
+  foreach statement $statements {
+    if { [regexp $instance_pattern $statement -> indent cell space raw_name rest]
+         && [string match $register_pattern [instance_name $raw_name]]
+         && [regexp {\.D\s*\(([^()]*)\)} $rest -> net] } {
+      dict set feeds [string trim $net] 1
+    }
+  }
+  if { ![dict size $feeds] } {
+    error "gate: no register matches $register_pattern"
+  }
+}
+
 set index 0
 foreach statement $statements {
   if { [regexp $instance_pattern $statement -> indent cell space raw_name rest] } {
     set name [instance_name $raw_name]
     switch $mode {
       gate {
+        # A gate whose inputs come from the copies of a triplicated register
+        # is left alone: in a majority voter a NAND turned into a NOR gives
+        # the same output while the copies agree, as they do from reset on,
+        # so the changed netlist would still be equivalent.
         lassign [lrange $argv 3 end] from to
-        if { $cell eq $from && ![llength $changed] } {
+        set gate_output ""
+        regexp {\.Y\s*\(([^()]*)\)} $rest -> gate_output
+        if { $cell eq $from && ![llength $changed] && ![string match {*copy*} $rest]
+             && (![dict size $feeds] || [dict exists $feeds [string trim $gate_output]]) } {
           lset statements $index "$indent$to$space$raw_name$rest"
           lappend changed "$name ($from to $to)"
         }
