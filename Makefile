@@ -39,4 +39,4 @@ ci-own: check-floorplan-fails check-clock-insertion-fails equivalence-fails four
 
 # whole sign-off from a clean build, the hand-off views and the own checks
 signoff: eco handoff ci-own
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff.full
+	signoff run $(SIGNOFF_CONFIG) -j 6 --record --out $(BUILD)/signoff.full

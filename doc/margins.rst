@@ -149,3 +149,70 @@ Every prediction lies within its margin, but not for the reasons that the margin
 Scaling the extracted capacitance by 1.12, as the sign-off's slow corner does, gave a setup WNS of -1.036 ns. Scaling it by 0.88 for the fast corner gave a hold WNS of -0.598 ns. These two figures are estimates of the sign-off's result, not its own.
 
 Not run or not checked: the sign-off's own parasitics, the clock nets' correlation, Metal1, TNS against any margin, the repair of a flow run with a corrected table, and any run other than flow_run8.
+
+Second correlation record: flow_run15
+-------------------------------------
+
+From flow_run11 on, every stage of the place and route tool estimates wires from the kit's extraction rules rather than from the layer RC table, and the stage predictions are timed with those same estimates (``make stage-slack``). The table remains the wire model of synthesis, and the RC correlation still judges it: on flow_run15's routed design, extraction gave 1.203, 1.265, 1.280 and 1.098 times the table's capacitance on Metal2 to Metal5 and resistance within 2%, so the table fails as before and stays listed as open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Corner, check
+     - Predicted WNS (ns)
+     - Extracted WNS (ns)
+     - Difference (ns)
+     - Margin (ns)
+     - Verdict
+   * - placement
+     - slow, setup
+     - +0.176
+     - -0.557
+     - +0.733
+     - 1.05
+     - within
+   * - clock tree
+     - slow, setup
+     - -0.661
+     - -0.557
+     - -0.104
+     - 0.45
+     - within
+   * - clock tree
+     - slow, hold
+     - +0.183
+     - +0.194
+     - -0.011
+     - 0.05
+     - within
+   * - clock tree
+     - fast, hold
+     - -0.145
+     - -0.186
+     - +0.041
+     - 0.05
+     - within
+   * - global route
+     - slow, setup
+     - -0.622
+     - -0.557
+     - -0.065
+     - 0.45
+     - within
+   * - global route
+     - slow, hold
+     - +0.164
+     - +0.194
+     - -0.030
+     - 0.03
+     - within
+   * - global route
+     - fast, hold
+     - -0.148
+     - -0.186
+     - +0.038
+     - 0.03
+     - outside
+
+The extracted figures are those of the routed design before its ECO, by the set-up's rules at nominal. The placement's prediction is 0.73 ns optimistic because it is read with ideal clocks and before the hold padding behind the tree; the tree and global route stages predict setup within 0.11 ns. Hold at the fast corner after global routing came out 0.038 ns worse than predicted, beyond its margin of 0.03 ns; that miss is listed as open. With the layer table in place of the rules, the same comparison had three of seven predictions outside their margins. Not run or not checked here: the sign-off's own parasitics in the comparison, and any run other than flow_run15.

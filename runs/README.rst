@@ -171,8 +171,8 @@ Cell area is that of the placed standard cells up to flow_run9, and from flow_ru
 
 flow_run1 to flow_run3 were repaired against constraints that had lost the shadow multicycle on flops in the scan swap, as flow_run4.rst explains; their slack was read with the constraints as committed.
 
-.. image:: placed_flow_run4.png
-   :alt: placed layout of flow_run4, core 0 in the west half and core 1 in the east half
+.. image:: placed_flow_run15.png
+   :alt: placed layout of flow_run15, core 0 in the west half and core 1 in the east half
 
 The records are flow_run1.rst (first synthesis and placement at full size), flow_run2.rst (slew limit and reset buffers taken out), flow_run3.rst (reset trees built by location), flow_run4.rst (constraints kept through the scan swap, and cells by unit), flow_run5.rst (scan chains stitched after global placement), flow_run6.rst (regions dissolved after global placement, SRAM capture registers at the pins), flow_run7.rst (clock tree, shadow phase and first routing), flow_run8.rst (shadow copies padded on their own branch, the ECO and the sign-off command's timing groups) flow_run9.rst (layer RC table scaled to extraction), flow_run10.rst (frozen outline, diodes at the SRAM inputs, the first CI dry run of the routed flow), flow_run11.rst (estimates from the extraction rules, chain 14 budgeted on its edge, the sign-off command's timing groups), flow_run12.rst (setup repair at placement, hold padding on short branches, three ways of the ECO), flow_run13.rst (flow_run13 and flow_run14: where the hold padding puts its cells) and flow_run15.rst (the design of record and its whole sign-off run).
 
