@@ -73,4 +73,4 @@ What failed, and what was left unchecked:
 - Slew: the ``scan_en`` tree that the stitch builds drives two buffers whose inputs see 1.8 and 1.6 ns at the slow corner; the repair leaves nets under case analysis alone. The other nine pins at the slow corner are not listed by the report and were not read.
 - The record check fails because no whole run has yet been made with ``--record``; ``make signoff`` now passes it.
 - Not checked by the sign-off: the kit's extra DRC rules (``[decks] extra_rules = false``) and metal density; the SRAMs' insides in LVS and DRC (the kit's black boxes); 7,406 of 52,878 compare points of the RTL-to-netlist check rest on random cycles, not a proof; the scan outputs in the equivalence and RTL checks (compared with ``scan_en`` at 0 only).
-- Not run in this session: the hand-off views (``make handoff``).
+- The hand-off views (``make handoff``, 51 s) were written from this build after the sign-off run: GDS, LEF, netlist, Liberty and SPEF at the slow, typical and fast corners, and the SDC of both modes. They were not checked beyond being written.
