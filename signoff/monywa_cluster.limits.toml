@@ -97,3 +97,9 @@ max = 1.51
 [[goal]]
 figure = "bench_ipc_peak"
 min = 0.99
+
+# outline fixed at RTL freeze: 2,641.92 x 1,761.48 um from 62% of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+min = 4.649e6
+max = 4.659e6
