@@ -19,22 +19,40 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff.function
 
 # continuous integration
-# Each own check must fail on its bad input first, then pass on the design
-# unless signoff/pending lists its key with a figure.
-ci: ci-function ci-flow ci-early ci-own
+# The function checks and the flow run side by side, then the checks of the
+# layout run side by side. Each own check must fail on its bad input, and
+# pass on the design unless signoff/pending lists its key with a figure.
+CI_JOBS ?= 4
+.PHONY: ci-layout own-floorplan own-clock-insertion own-equivalence own-four-state own-scan-shift
+
+ci:
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-function ci-layout
 
 ci-function: function
 
 ci-flow: eco placed-report flow-gate-fails flow-gate
 
+ci-layout: ci-flow
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-early ci-own
+
 ci-early: early
 
-ci-own: check-floorplan-fails check-clock-insertion-fails equivalence-fails four-state-fails scan-shift-fails \
+ci-own: own-floorplan own-clock-insertion own-equivalence own-four-state own-scan-shift \
   rc-correlation-fails stage-slack-fails rc-correlation stage-slack
+
+own-floorplan: check-floorplan-fails
 	$(PENDING) floorplan -- $(MAKE) --no-print-directory check-floorplan
+
+own-clock-insertion: check-clock-insertion-fails
 	$(PENDING) clock_insertion -- $(MAKE) --no-print-directory check-clock-insertion
+
+own-equivalence: equivalence-fails
 	$(PENDING) equivalence -- $(MAKE) --no-print-directory equivalence
+
+own-four-state: four-state-fails
 	$(PENDING) four_state -- $(MAKE) --no-print-directory four-state
+
+own-scan-shift: scan-shift-fails
 	$(PENDING) scan_shift -- $(MAKE) --no-print-directory scan-shift
 
 # whole sign-off from a clean build, the hand-off views and the own checks

@@ -14,7 +14,7 @@ FLOW_STAMPS = $(FLOW_WORK)/stamps
 FLOW_PLATFORM = $(FLOW_WORK)/platform
 FLOW_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 FLOW_SDC = $(PROJECT_DIR)/constraints/monywa_cluster_func.sdc
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   NUM_CORES=$(FLOW_THREADS) NUM_CORES_PARAMETER=$(FLOW_CORES)
 
@@ -56,12 +56,14 @@ eco_inputs = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_SDC)
   $(wildcard $(FLOW_ECO_SPEF))
 eco_config = design libraries margins routing
 
+# The sums are written under a name of the shell's own, so that checks that
+# run side by side and each look at the stamps do not write one file.
 $(FLOW_STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $($*_inputs) | sed 's|  $(PROJECT_DIR)/|  |'; \
+	@new=$@.$$$$; { sha256sum $($*_inputs) | sed 's|  $(PROJECT_DIR)/|  |'; \
 	  $(if $($*_config),$(call flow_config,$($*_config));) \
-	  echo '$($*_settings)'; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$* inputs changed"; fi
+	  echo '$($*_settings)'; } > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "$* inputs changed"; fi
 
 .PHONY: FORCE
 FORCE:
