@@ -1,7 +1,7 @@
 Design review
 =============
 
-The faults below were found in the plan before design work, in two rounds, by working concrete cases through it against the requirements. Each row is a fault that its case showed, with its severity, the fix now written into the plan or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs, sign-off checks by the check, and the Murphi models as the link model and the pipeline model. Rows 1 to 17 come from the first review and rows 18 to 20 from the second.
+The faults below were found in the plan in three rounds, two before design work and one of the revised error sample after the first full pass, by working concrete cases through it against the requirements. Each row is a fault that its case showed, with its severity, the fix now written into the plan or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs, sign-off checks by the check, and the Murphi models as the link model and the pipeline model. Rows 1 to 17 come from the first review, rows 18 to 20 from the second, and rows 21 to 24 from the review of the revised error sample, which also changed the fix of row 10.
 
 .. list-table::
    :header-rows: 1
@@ -60,8 +60,8 @@ The faults below were found in the plan before design work, in two rounds, by wo
    * - 10
      - Every main copy's D input carries the restore path from its history copy, about 0.35 ns at the fast corner. Meeting the shadow's hold would need four or five delay cells on each of about 3,200 bits, and they cannot go after the multiplexer without breaking setup on the SRAM capture registers.
      - serious
-     - The path from a history copy through the restore input into a shadow copy is false for hold, with its reason and a testbench assertion that the history copy never changes while the freeze flag selects it. The freeze flag is padded once at the root of its select tree.
-     - the assertion in the RTL, active in every bench run, sign-off's exception check, hold slack and delay-cell count in each run record
+     - The history copies are on ``clk_shadow``, so the path into a shadow copy is an ordinary path on one clock, and the path into a main copy is launched 1.2 ns after the core edge of its hold check. No exception is needed. The freeze flag is padded once at the root of its select tree.
+     - sign-off hold slack at both corners, delay-cell count in each run record
    * - 11
      - The core reset is launched on ``clk_core`` and reaches the shadow copies 1.2 ns later by default, which leaves about 0.7 ns for a reset tree that needs 1.7 to 3.1 ns.
      - serious
@@ -112,5 +112,25 @@ The faults below were found in the plan before design work, in two rounds, by wo
      - serious
      - Synthesis keeps every register, by its register-keeping policy and by keep attributes on the copies. Every copy has its own injection point, so a netlist whose copies were merged fails the bench's injection run.
      - ``test=triplicated`` on the synthesized and final netlists, in sign-off's gate-level bench runs
+   * - 21
+     - ``csrw mtvec`` at edge k, then an upset of the shadow copy at k + 6.0 ns, after a clean sample. At k+1 both copies hold. The history takes the upset shadow value with check bits computed from it, the held mismatch freezes at k+2, and the restore loads the wrong value as a valid code word. An upset of the shadow copy of the request write pointer reaches the shared unit the same way, which then sends stale entries.
+     - serious
+     - The check bits are computed from the shared D input and captured in the shadow bank, and the history takes them from there, so a restore corrects a later upset of the shadow copy. The shared unit reads the history pointers through their decoders.
+     - ``test=late_upsets`` (copy 13, ``COPY_SHADOW_LATE``, around a write of ``mtvec``, in stalled stage registers and around moves of the ``core_link`` write pointer, with the restored value and the link traffic checked), ``test=rollback`` (copy 10, ``COPY_SHADOW_CHECK``, before a main-copy fault), pipeline model run ``pipeline_fault15``
+   * - 22
+     - The flop that opens a history gate one shadow edge late is cleared by an upset after a request pointer moves from 2 to 3. The history stays at 2 while the main and shadow copies agree on 3, no error is seen, the shared unit never sends entry 2, and the core waits forever.
+     - serious
+     - The delayed enable is held in two copies whose outputs are ORed, each with an injection point. A spurious capture takes the value that the history already holds.
+     - ``test=late_upsets`` (copies 11 and 12, ``COPY_HISTORY_ENABLE_0`` and ``COPY_HISTORY_ENABLE_1``, around moves of the ``core_link`` write pointer and a write of ``mscratch``, alone and before a main-copy fault), pipeline model run ``pipeline_fault14``
+   * - 23
+     - The writes loop from the falling-edge sample to the 512x64 WEN pins of both macro rows has about 1.2 ns after uncertainty, derate, mismatch, clock-to-output and WEN setup, against about 1.25 ns of vote, fan-out and gate over 0.65 mm or more. A 1% duty-cycle error of ``clk_shadow`` moves the sample by 80 ps.
+     - minor
+     - The plan derives the net budget, 1.18 ns at a 50% duty cycle and 1.10 ns with the duty-cycle allowance. The sample registers sit at the center of their core's region with the core's side of ``core_link`` near them, and the sample is never split into local copies. ``clk_shadow`` must have a duty cycle of 49% to 51% at the pins, which the constraints carry as 0.08 ns of uncertainty.
+     - placed and routed setup of the writes loop at each stage, stage slack record
+   * - 24
+     - Every rollback sets ``mcycle`` back three counts, five for a restarted sequence.
+     - minor
+     - ``mcycle`` is kept outside the rollback as a triplicated register, and the Interface document states what a repeated read returns.
+     - ``test=rollback`` and ``test=late_upsets`` (``mcycle`` values stored after rollbacks), ``test=triplicated`` (each copy of ``mcycle``, ``TRIPLE_MCYCLE``, copy 9, index 13)
 
 The Murphi models' findings, with the rules that they added and the bench runs that cover them, are listed with the model results at the end of the plan.

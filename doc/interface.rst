@@ -27,7 +27,7 @@ Ports
      - in
      - 1
      -
-     - shadow clock, ``clk_core`` delayed by 1.2 ns, 50% duty cycle
+     - shadow clock, ``clk_core`` delayed by 1.2 ns, duty cycle 49% to 51%
    * - ``clk_fabric``
      - in
      - 1
@@ -267,7 +267,7 @@ A change of a cache enable takes effect when that cache has no miss or store in 
 Errors and alarms
 ~~~~~~~~~~~~~~~~~
 
-``ERROR_COUNT`` counts by one for each rollback of the core and for each corrected or refetched error in its register file or caches. When an increment makes the count equal to a non-zero ``ERROR_THRESHOLD``, the shared unit sends one ``ALARM`` with cause 1 and the new count. It sends no further alarm of cause 1 until ``ERROR_COUNT`` or ``ERROR_THRESHOLD`` is written.
+``ERROR_COUNT`` counts by one for each rollback of the core and for each corrected or refetched error in its register file or caches. A rollback that restarts because the restored state mismatches again counts twice. When an increment makes the count equal to a non-zero ``ERROR_THRESHOLD``, the shared unit sends one ``ALARM`` with cause 1 and the new count. It sends no further alarm of cause 1 until ``ERROR_COUNT`` or ``ERROR_THRESHOLD`` is written.
 
 A core that finds a history word it cannot correct stops: it fetches and retires nothing more until the next reset, and the shared unit sends one ``ALARM`` with cause 2 and sets ``STATUS`` bit 0.
 
@@ -302,9 +302,9 @@ A write of ``INJECT`` arms one fault in core ``c``, and replaces a fault of that
    * - 1
      - bit 0 of the shadow copy of protected field ``field`` is inverted at the shadow edge that follows
    * - 2
-     - bit 0 of the history copy of protected field ``field`` is inverted
+     - bit 0 of the history copy of protected field ``field`` is inverted at the shadow edge that follows the firing edge
    * - 3
-     - check bit 0 of the history copy of protected field ``field`` is inverted
+     - check bit 0 of the history copy of protected field ``field`` is inverted at the shadow edge that follows the firing edge
    * - 4
      - bit 0 of register ``x[field]`` (1 to 31) is inverted in the register file
    * - 5
@@ -318,13 +318,23 @@ A write of ``INJECT`` arms one fault in core ``c``, and replaces a fault of that
    * - 9
      - bit 0 of one copy (``field`` bits 1:0 select it) of triplicated register ``field`` bits 7:2 of the core
    * - 10
+     - check bit 0 of the shadow bank of protected field ``field`` is inverted at the shadow edge that follows the firing edge
+   * - 11
+     - copy 0 of the delayed history enable of protected field ``field`` is inverted at the shadow edge that follows the firing edge
+   * - 12
+     - copy 1 of the delayed history enable of protected field ``field`` is inverted at the shadow edge that follows the firing edge
+   * - 13
+     - bit 0 of the shadow copy of protected field ``field`` is inverted at the shadow edge that follows the firing edge, and the comparator does not see it before the next shadow edge, as for an upset after the error sample point
+   * - 14
      - bit 0 of one copy (``field`` bits 1:0) of triplicated register ``field`` bits 7:2 of the shared unit's part for core ``c``; registers of the shared unit that serve every core, and the reset registers, are reached with ``c`` = 0
+   * - 15
+     - nothing
 
-The plan lists the protected fields and the triplicated registers with their indices. An index beyond the list, and copy 4 with ``field`` 0, arm nothing that fires.
+The plan lists the protected fields and the triplicated registers with their indices. An index beyond the list, and copy 4 with ``field`` 0, arm nothing that fires. ``mcycle`` is triplicated register 13 of the core (copy 9), and protected field 21 holds a write of it on its way to the counter.
 
-What software sees of an injected fault: the architectural results and the order and contents of link packets are those of the run without it. A fault of copy 0 or 1 causes one rollback and one count. A fault of copy 2 or 3 alone has no effect. A rollback that follows it while the word is still in that history copy restores the corrected value, and the history copy keeps the inverted bit until the field is next written. A history word with two inverted bits, data and check, stops the core when a rollback restores it. A fault of copy 4 to 8 is corrected, or the line refetched, when the word is next read, and counted once. A fault of copy 9 or 10 is voted out and has no visible effect.
+What software sees of an injected fault: the architectural results and the order and contents of link packets are those of the run without it, except for the values read from ``mcycle`` (see Counters). A fault of copy 0 or 1 causes one rollback and one count. A fault of copy 13 causes one rollback and one count when the field is not loaded at the edge after the firing edge (a CSR that is not written, a stalled stage register, a ``core_link`` pointer that does not move), and has no visible effect otherwise. Either way every later value of the field is correct. A fault of copy 2, 3 or 10 alone has no effect. A rollback that follows it while the word is still in that history copy restores the corrected value, and the history copy keeps the inverted bit until it next takes the shadow copy. After a fault of copy 10 the history takes the inverted check bit only if the field was loaded at the firing edge. A history word with two inverted bits, data and check, stops the core when a rollback restores it. A fault of copy 4 to 8 is corrected, or the line refetched, when the word is next read, and counted once. A fault of copy 9 or 14 is voted out and has no visible effect. A fault of copy 11 or 12 has no visible effect, whether or not the field was loaded at the firing edge.
 
-The cost of a rollback is exactly three cycles: every later request of that core on the link, and every later retirement, comes exactly three cycles later than without the fault, as long as the core was not waiting for a response during the rollback. While it waits, the rollback overlaps the wait and the delay is at most three cycles. A rollback never repeats, loses or reorders a link packet.
+The cost of a rollback is exactly three cycles: every later request of that core on the link, and every later retirement, comes exactly three cycles later than without the fault, as long as the core was not waiting for a response during the rollback. While it waits, the rollback overlaps the wait and the delay is at most three cycles. A rollback that restarts because the restored state mismatches again costs five cycles. A rollback never repeats, loses or reorders a link packet.
 
 Cores
 -----
@@ -366,7 +376,7 @@ Each core runs RV32IM in machine mode, with the CSRs below. ``mhartid`` is the c
      - MSIP, MTIP, MEIP follow the pins; read-only
    * - ``mcycle``, ``mcycleh``
      - 0xB00, 0xB80
-     - cycles since reset
+     - cycles since reset, every cycle counted (see Counters)
    * - ``minstret``, ``minstreth``
      - 0xB02, 0xB82
      - retired instructions
@@ -377,9 +387,16 @@ Each core runs RV32IM in machine mode, with the CSRs below. ``mhartid`` is the c
      - 0xF14
      - core index, read-only
 
-``mcycle`` and ``minstret`` are restored by a rollback like every other register, so the three cycles of a rollback are not counted in ``mcycle``.
-
 Exceptions are taken precisely. Misaligned loads and stores raise exceptions 4 and 6, and misaligned branch or jump targets exception 0. Interrupts are taken in the order external, software, timer when ``mstatus.MIE`` and the ``mie`` bit are set. A level on an ``irq_*`` pin is seen in ``mip`` two edges after the edge that samples it. A CSR instruction reads ``mip`` in the cycle in which it leaves the execute stage.
+
+Counters
+~~~~~~~~
+
+``mcycle`` counts every cycle. After a reset it is zero until edge R+1 and rises by one at every later edge, the edges of a rollback included. A CSR instruction reads it in the cycle in which the instruction leaves the execute stage, so an instruction that leaves X at edge E reads E - R - 1 if ``mcycle`` has not been written. A write of ``mcycle`` or ``mcycleh`` by an instruction that leaves X at edge E is read as the written value by an instruction that leaves X one cycle later, and the count goes on from it, the other half counting on. ``cycle`` and ``cycleh`` read the same register.
+
+A rollback repeats the instructions that it undoes, and ``mcycle`` is not restored. A read of ``mcycle`` that is repeated after a rollback therefore returns more than the read that the rollback undid, by the cycles between the two reads, the three of the rollback included (five for a rollback that restarts). Until the next write of ``mcycle``, every later read returns three more for each rollback (five for one that restarts) than in the same run without the fault, as long as the core was not waiting for a response during the rollback, and from zero up to that many when it was. A write that a rollback undoes is repeated at its later edge and sets the same value, so reads after it return what they return in the run without the fault.
+
+``minstret`` is restored by a rollback, so it counts each retired instruction once.
 
 Memory and caches
 ~~~~~~~~~~~~~~~~~

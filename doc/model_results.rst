@@ -1,9 +1,11 @@
 Protocol models
 ===============
 
-The ordering, reset and rollback rules of the memory link, and the way a core's pipeline reads and writes its caches around a rollback, are checked by two Murphi models before their RTL is written. ``model/link.m`` models the link messages between two cores, the shared unit and the memory controller. ``model/pipeline.m`` models one core's pipeline cycle by cycle, with its stage registers, history copies, cache macros and the shared side of ``core_link``. Both are explicit-state models checked by Rumur. ``make model`` builds and runs them outside CI, as described under Running the models.
+The ordering, reset and rollback rules of the memory link, and the way a core's pipeline reads and writes its caches around a rollback, are checked by two Murphi models before their RTL is written. ``model/link.m`` models the link messages between two cores, the shared unit and the memory controller. ``model/pipeline.m`` models one core's pipeline cycle by cycle, with its stage registers, their history copies on the shadow edge, the cache macros and the shared side of ``core_link``. Both are explicit-state models checked by Rumur. ``make model`` builds and runs them outside CI, as described under Running the models.
 
-Every register that the plan puts under rollback is held in the models as a main copy and a history copy. An error detected in the registers captured at an edge makes every main copy undefined, and any read of an undefined value is an error of the checker. A model therefore fails when a freeze or restore edge uses a value that the error may have upset, or when a write into storage without a shadow takes an upset value. A message or beat that the receiving state does not expect is an error as well.
+Every register that the plan puts under rollback is held in the models as a main copy and a history copy. An error detected in the registers captured at an edge makes every main copy undefined, and any read of an undefined value is an error of the checker. A model therefore fails when a freeze or restore edge uses a value that the error may have upset, when a history copy takes such a value, or when a write into storage without a shadow takes one. A message or beat that the receiving state does not expect is an error as well.
+
+The link model is not changed by the revised error sample, in which the history copies moved to ``clk_shadow`` and the banks are no longer stopped at the freeze edge. It has no cycle timing: a core's step copies its main registers into their history copies, which is what the shadow edge does one cycle later, and a core writes nothing into ``core_link`` while it is frozen or restored. The shared unit's view of the pointers through their decoders is the model's history value.
 
 Link model
 ----------
@@ -52,11 +54,13 @@ The pipeline model is one core, cycle by cycle. It has the five stages F, D, X, 
 
 The abstract instruction set has an ALU instruction that inverts a register, a load and a store. Addresses 0, 1 and 2 share set 0, which initially holds 0 and 1 with way 0 as the next victim, and address 3 falls in the empty set 1. Every program of four instructions over the 18 instruction words is checked, with the run without an error recorded first.
 
-An error can be detected at any edge. A second error can come at the freeze or the restore edge of the first. The model checks the following properties.
+The model follows the rollback sequence of the plan edge by edge. A core edge and the shadow edge 1.2 ns after it are one step, in which the history copies take the main copies' values from before the core edge, as the shadow copies hold them, unless the sample, the freeze flag or the resume flag closes them. The history banks of the two ``core_link`` pointers open only on their delayed enables, which are set at an edge that loads the pointer, and the model asserts that a closed history bank holds its main copy's value.
+
+An error can be detected in the values captured at any running, restore or resume edge, up to two in a run. A second error can therefore restart a rollback from its restore edge or start a new one at any later edge. An error in the values captured at a freeze edge is masked in the design and is not offered in the model, in which every main copy is undefined from the error edge to the restore edge in any case. At the freeze edge the main copies capture undefined values, the macros' outputs become undefined because their reads are not stopped, no write into storage without a shadow is made, and the history is closed. At the restore edge the main copies take the history, the macros read the restored last-read addresses, no write is made, and the history is closed. At the resume edge the pipeline runs and the history is closed. The model checks the following properties.
 
 * Results. Every register-file write and every link write carries the value of a sequential execution of the program. Instructions retire in program order. At the end, the register file and memory equal the sequential result, every valid cache line equals memory, and every store has been sent once.
 * Order. Link requests arrive in program order without repeats.
-* Cost. Every retirement and every line-read request comes exactly as many cycles after the same event of the run without the error as the rollback lost. That is three cycles for one error, four when a second error comes at the freeze edge and five when it comes at the restore edge. While a line read is outstanding during the rollback, the event comes no earlier than without the error and no later than the lost cycles.
+* Cost. Every retirement and every line-read request comes exactly as many cycles after the same event of the run without the error as the rollback lost. That is three cycles for one error, five when a second error comes at the restore edge, and three more for a second error at the resume edge or later. While a line read is outstanding during the rollback, the event comes no earlier than without the error and no later than the lost cycles.
 * Progress. The program completes within 60 cycles.
 
 Decisions taken in the models
@@ -94,12 +98,14 @@ The following rules were not stated in the plan or the interface and were decide
    * - controller reset
      - At a reset the memory controller clears its outstanding configuration read and discards every read it has accepted and not answered. Writes it has accepted may be performed or dropped, but before any request received after the reset.
    * - error count
-     - Every freeze counts one error, so a second error during a rollback counts twice.
+     - Every freeze counts one error, so a rollback that restarts counts twice.
+   * - resume edge
+     - The history is also closed at the shadow edge that follows the resume edge. It would take back the value that it already holds, and correction events, which are counted from the history captures, would be counted twice.
 
 Counterexamples
 ---------------
 
-Each counterexample below was found by a model, either on the plan as first written or on a seeded fault that reverses one rule. The seeded faults are kept in the models (constant ``FAULT``), and ``make model`` requires the checker to find each of them. Each counterexample is to be covered by the named testbench run and scenario.
+Each counterexample below was found by a model, either on the plan as first written or on a seeded fault that reverses one rule. On the revised error sample the design runs found no error, and a seeded fault of each of its new rules (``pipeline_fault11`` to ``pipeline_fault15``) was found. The seeded faults are kept in the models (constant ``FAULT``), and ``make model`` requires the checker to find each of them. Each counterexample is to be covered by the named testbench run and scenario.
 
 .. list-table::
    :header-rows: 1
@@ -133,7 +139,7 @@ Each counterexample below was found by a model, either on the plan as first writ
      - repeated read in M
      - ``caches``: the sequence of design review item 2, and a store to the line being refilled
    * - ``pipeline_fault4``, ``pipeline_fault7``
-     - A restore that does not read the instruction or data macros again leaves the output of a later read, so an instruction is lost or repeated (design review item 8).
+     - A restore that does not read the instruction or data macros again leaves the output of a later read, so an instruction is lost or repeated (design review item 8). With the macros' reads not stopped at the freeze edge, that output comes from an address computed from the upset state.
      - restore address
      - ``rollback``: injection during a fetch stall, right after a store and right after a refill
    * - ``pipeline_fault5``
@@ -144,6 +150,26 @@ Each counterexample below was found by a model, either on the plan as first writ
      - A register-file write at the freeze edge takes the upset write-back register (design review item 6).
      - writes gated by the sampled error and the freeze flag
      - ``rollback``: injection into the write-back register and the destination field
+   * - ``pipeline_fault13``
+     - A register-file write at the restore edge takes the write-back register's value captured at the freeze edge, which was computed from the upset state.
+     - writes blocked by the freeze flag
+     - ``rollback``: main-copy injection into the destination of the M/W register one edge before it moves to the write-back register, every register checked after the replay
+   * - ``pipeline_fault11``
+     - A history that the sample does not close takes the upset values of the error edge at the shadow edge after the freeze edge, and the restore loads them.
+     - history closed by the sample
+     - No single injection reaches it, because the history takes a shadow copy's injected bit as a correctable word, and only a transient caught by the shadow copy alone makes it fail. It needs an assertion in ``rollback_control`` that the history gates are closed at the shadow edges after a set sample, freeze flag or resume flag.
+   * - ``pipeline_fault12``
+     - A history that the freeze flag does not close takes the values captured at the freeze edge, and the shared unit reads a request pointer computed from the upset state.
+     - history closed by the freeze flag
+     - ``rollback``: main-copy injection into the ``core_link`` write pointer in the cycle before a request write, link traffic checked
+   * - ``pipeline_fault14``
+     - The single delayed enable of the request write pointer is lost after a store's entry is written. The history stays behind, and a rollback in the next cycle restores the pointer behind a store that has already left the write-back register, so the store is never sent (design review item 22).
+     - two ORed copies of the delayed enable
+     - ``late_upsets``: copies 11 and 12 after a move of the request write pointer, alone and before a main-copy fault, every store sent once
+   * - ``pipeline_fault15``
+     - An upset of the request pointer's shadow copy after the sample, with check bits computed from the shadow output, gives the history a valid wrong pointer, and the shared unit reads it (design review item 21).
+     - check bits from the shared D input, captured in the shadow bank
+     - ``late_upsets``: copy 13 into the request write pointer around its moves, link traffic checked
    * - ``link_fault1``
      - A second configuration read back-pressured by a full reply slot, behind an alarm in the link register, stops both channels when the controller takes no request while its response waits (design review item 5).
      - one configuration read outstanding, and ``mem_rsp_ready`` never depends on the request channel
@@ -174,7 +200,7 @@ The rule that the pending register drains before a refill's first write holds by
 Results
 -------
 
-The figures below are from the last ``make model`` run on two threads. They are counts of an abstract model, not of the design.
+The figures below are from the last ``make model`` run, on three threads of a machine shared with other jobs, with the models as they stand here. They are counts of an abstract model, not of the design.
 
 .. list-table::
    :header-rows: 1
@@ -190,33 +216,33 @@ The figures below are from the last ``make model`` run on two threads. They are 
      - no error
      - 7,210,020
      - 32,289,215
-     - 56
+     - 42
    * - ``link_errors``
      - full programs, 2 errors per core
      - no error
      - 1,487,340
      - 7,506,185
-     - 11
+     - 8
    * - ``link_config``
      - short programs, 1 error per core, 1 reset, 1 stop, 2 configuration packets
      - no error
      - 23,611,244
      - 109,019,954
-     - 178
+     - 134
    * - ``pipeline``
-     - line read latency 1
+     - line read latency 1, 2 errors
      - no error
-     - 39,689,370
-     - 44,750,322
-     - 157
+     - 37,792,482
+     - 47,079,718
+     - 147
    * - ``pipeline_latency``
-     - line read latency 3
+     - line read latency 3, 2 errors
      - no error
-     - 45,648,550
-     - 51,226,078
-     - 189
+     - 44,332,203
+     - 54,744,975
+     - 165
 
-In the same run every seeded fault run found its error, each within 41 seconds, and the whole target took 17 minutes including compilation.
+In the same run every seeded fault run found its error, each within 78 seconds, and the whole target took 22 minutes including compilation. The link model is unchanged, and its state counts are those of its earlier runs. The pipeline model of the first form of the scheme had 39,689,370 states at latency 1. The second error at any later edge adds states, and the values that only a seeded fault reads, which the model no longer keeps in the other runs, took some away.
 
 What the models leave out
 -------------------------
@@ -224,11 +250,12 @@ What the models leave out
 The models were cut to stay within five minutes a run, and the following is not checked by them.
 
 * Link model. Back-pressure inside a core, the instruction side, word and line reads of the same core in flight together, sub-word strobes, more than one memory word per core, headers with a core index of 2 or more and unknown opcodes, error injection packets, the ``CACHE_ENABLE`` and ``STATUS`` registers, and the cycle timing of reset release (``mem_rsp_ready`` after edge R+2). Configuration traffic is checked only with the short programs, and a second error during a rollback only without resets and stops.
-* Pipeline model. Branches, jumps, exceptions and interrupts, the multiplier and divider, SEC-DED correction cycles and uncorrectable words, instruction-cache misses and FENCE.I, sub-word accesses, uncached addresses, lines of more than one word, link back-pressure (the request buffer never fills in these programs), errors in history copies, and a second error after the resume edge. Programs are four instructions long, so a store and a load of the same word are at most three instructions apart.
+* Pipeline model. Branches, jumps, exceptions and interrupts, the multiplier and divider, SEC-DED correction cycles and uncorrectable words, instruction-cache misses and FENCE.I, sub-word accesses, uncached addresses, lines of more than one word, link back-pressure (the request buffer never fills in these programs), errors in history copies, ``mcycle`` and its reads, and more than two errors in a run. Programs are four instructions long, so a store and a load of the same word are at most three instructions apart.
+* Delayed enables and late upsets. Only the two ``core_link`` pointers have modelled delayed enables. The history of every other field is taken at every open shadow edge, which gives the same values as long as its delayed enable is right, because a closed bank's history already holds its main value. An upset of a delayed enable and an upset of a shadow copy after the sample point appear only in the seeded fault runs ``pipeline_fault14`` and ``pipeline_fault15``. In the design, one upset of a delayed enable cannot change the OR of its two copies, and a late shadow upset reaches the history as a correctable word, which the model represents by the right value, so in the design runs such an upset is the same as an error detected at the next edge.
 * Cost check. Once a rollback has overlapped an outstanding line read, every later event of that run is checked only against the bounds of no earlier and no later than the lost cycles.
-* Both models. The residual window after the sample point, the shadow clock and its timing, and the triplicated registers, which are taken as never failing.
+* Both models. The residual window after the sample point for main copies, the shadow clock and its timing, SEC-DED of the history and of the shadow bank's check bits (a history value is the corrected one), and the triplicated registers, which are taken as never failing.
 
 Running the models
 ------------------
 
-``make model`` needs Rumur (Debian package ``rumur``). For each run it copies the model into ``build/model``, sets the run's constants, generates the verifier, compiles it with ``cc -O2 -mcx16`` and runs it on two threads under a limit of 300 seconds. The target fails when a design run finds an error, when a seeded fault run does not find its error, and on a time-out, a crash or a missing summary. ``build/model/summary.txt`` lists the states, rules fired and time of every run, and each run's log holds its counterexample trace.
+``make model`` needs Rumur (Debian package ``rumur``). For each run it copies the model into ``build/model``, sets the run's constants, generates the verifier, compiles it with ``cc -O2 -mcx16`` and runs it on three threads (``MODEL_THREADS``) under a limit of 300 seconds. The target fails when a design run finds an error, when a seeded fault run does not find its error, and on a time-out, a crash or a missing summary. ``build/model/summary.txt`` lists the states, rules fired and time of every run, and each run's log holds its counterexample trace.

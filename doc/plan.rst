@@ -41,10 +41,10 @@ Units
      - tag check, way select, refill, SEC-DED and parity, the store pending register (data cache)
      - 2,500 each
    * - ``stage_register``
-     - one protected field: main, shadow, comparator, history with SEC-DED, restore input
+     - one protected field: main, shadow with SEC-DED check bits, comparator, history, delayed history enable, restore input
      - about 13 a bit
    * - ``rollback_control``
-     - error OR, error sample, freeze and restore sequencing, triplicated
+     - error OR, error sample, freeze, restore and resume sequencing, triplicated
      - 150
    * - ``core_link``
      - request and response buffers between a core and the shared unit
@@ -109,10 +109,12 @@ The store pending register holds one store between its tag check in W and its wr
 Detection and rollback
 ----------------------
 
+A mismatch between a register and its shadow is acted on by one decision a cycle, the voted error sample. It stops only what a restore cannot undo: the writes into storage that has no shadow, and the history copies. Everything else runs on and is overwritten by the restore. An earlier form of the scheme stopped every bank of the core from the sample, which had to reach about a thousand clock gate enables before the next core edge, and placed and routed timing missed that loop by about 1 ns at the slow corner (run record of flow_run12).
+
 Protected state
 ~~~~~~~~~~~~~~~
 
-Every register between stages is a ``stage_register``, and so is every other piece of core state that the pipeline reads: PC, CSRs, divider state, cache controller state and the store pending register, the core's own pointers into ``core_link`` and its reservation count, the interrupt registers, the SRAM request and last-read registers, and the write-back register. A ``stage_register`` has three copies.
+Every register between stages is a ``stage_register``, and so is every other piece of core state that the pipeline reads: PC, the CSRs other than ``mcycle``, divider state, cache controller state and the store pending register, the core's own pointers into ``core_link`` and its reservation count, the interrupt registers, the SRAM request and last-read registers, the write-back register, and a CSR write of ``mcycle`` on its way to the counter. A ``stage_register`` has three copies.
 
 .. list-table::
    :header-rows: 1
@@ -127,78 +129,94 @@ Every register between stages is a ``stage_register``, and so is every other pie
      - drives the logic
    * - shadow
      - ``clk_shadow``, gated per bank with the main bank's enable latched 1.2 ns later
-     - the main copy's D input
-     - compared with the main copy
+     - the main copy's D input, and the check bits that the field's encoder computes from it
+     - compared with the main copy, the source of the history
    * - history
-     - ``clk_core``, its gate opens one cycle after the main copy's
-     - the main copy's output, with 7 check bits for each 32 bits
+     - ``clk_shadow``, its gate opens one shadow edge after the shadow bank's
+     - the shadow copy's output and the shadow bank's check bits
      - the main copy's value after the previous core edge, the source of a restore
 
-Each bit's comparator is an XOR of the main and shadow outputs. The comparators of a core are ORed into one error signal. That signal is sampled once per cycle, on the falling edge of ``clk_shadow``, by a triplicated register in ``rollback_control``. The sample point is therefore 5.2 ns after the core edge and 4.0 ns after the shadow edge. Every freeze control of a core comes from the voted sample, so all banks of the core freeze at the same edge.
+At shadow edge k, 1.2 ns after core edge k, the shadow copy takes the value of core edge k and the history copy takes the shadow copy's output, which is the value of core edge k-1. The history therefore holds the value that the main and shadow copies agreed on one cycle earlier. The check bits, seven for each 32 bits, are computed from the shared D input and captured with the shadow copy in the shadow bank, and the history takes them from there. An upset of a shadow copy after its capture therefore reaches the history as a correctable word, never as a valid code word of a wrong value. The main bank has no check bits.
+
+The history gate of a field opens at a shadow edge when the field's shadow gate was open at the shadow edge before, unless the voted sample, the freeze flag or the resume flag closes it (see Rollback sequence). This delayed enable is a register on ``clk_shadow`` that takes the shadow gate's enable at every shadow edge. It is held in two copies whose outputs are ORed, and each copy has an injection point. A lost capture would leave the history one value behind while the main and shadow copies agree, so nothing would detect it, and a stale history copy of a ``core_link`` pointer stops the link. A spurious capture takes the value that the history already holds, or that value as a correctable word.
+
+Each bit's comparator is an XOR of the main and shadow outputs, and the comparators of a core are ORed into one error signal. A triplicated register in ``rollback_control`` samples that signal once per cycle on the falling edge of ``clk_shadow``, 5.2 ns after the core edge and 4.0 ns after the shadow edge. Every rollback control of the core comes from the voted sample or from the triplicated freeze and resume flags, which are loaded from it. A mismatch that arrives after the sample point is therefore never seen by part of the core only. The sample is never split into local copies, because copies that disagree could block a write without a rollback.
+
+``mcycle`` is kept outside the rollback in a triplicated register with voted feedback and one injection point a copy, because a restore would set it back by the cycles that the rollback undoes. It counts every cycle, including those of a rollback, and the Interface document states what a read returns. ``minstret`` remains a ``stage_register``, so a replayed instruction is counted once.
 
 Rollback sequence
 ~~~~~~~~~~~~~~~~~
 
-Suppose that the registers captured at core edge j mismatch, through an upset of a main or shadow copy, a transient caught by one copy only, or a path that reached the main copy late. The sample taken at j + 5.2 ns is then set, and the core goes through the edges below. V(k) is the value that a main copy holds after edge k.
+Suppose that the registers captured at core edge j mismatch, through an upset of a main or shadow copy, a transient caught by one copy only, or a path that reached the main copy late. The sample taken at j + 5.2 ns is then set, and it must act before two edges:
+
+* Core edge j+1, at every write into storage without a shadow. These are the register-file write, the WEN of every cache SRAM (stores, refills and invalidation), every write by the core into ``core_link``, and the counter's load of a CSR write of ``mcycle``.
+* Shadow edge j+1, 1.2 ns after core edge j+1, at the gate of every history bank, so that the history does not take the shadow copies of edge j.
+
+The sample does not stop the main and shadow banks or the SRAM reads. The core then goes through the edges below, where V(k) is the value that a main copy holds after core edge k. The history column gives what happens at the shadow edge 1.2 ns after the core edge of its row.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Main copies
-     - Shadow copies
+     - Main and shadow copies
      - History copies
      - Cache SRAMs
-     - Register file
-     - ``core_link``, core side
+     - Writes into storage without a shadow
    * - j
-     - capture V(j)
-     - capture the same D 1.2 ns later
-     - capture V(j-1)
-     - access as the pipeline requests, last-read register loaded at each read
-     - written from the write-back register
-     - written as requested
+     - capture V(j), the shadow copies and their check bits 1.2 ns later
+     - take V(j-1) where the field was loaded at edge j-1
+     - read and write as the pipeline requests, the last-read register loaded at each read
+     - as requested
    * - j+1, freeze
-     - not clocked, freeze flag set
-     - not clocked
-     - not clocked
-     - MEN and WEN low, output held
-     - not written
-     - not written, pointers held, one error event sent
+     - not stopped, capture values computed from V(j), which the restore discards, freeze flag set
+     - closed by the sample
+     - not stopped for reads (MEN), WEN held low by the sample
+     - blocked by the sample, one error event sent to the shared unit
    * - j+2, restore
-     - take the corrected history, V(j-1)
-     - take the same value 1.2 ns later
-     - not clocked
-     - read the address that the last-read register held after edge j-1, WEN low
-     - not written
-     - not written
+     - the freeze flag selects the corrected history V(j-1) into every main copy, the shadow copies take the same value and its check bits 1.2 ns later, resume flag set
+     - closed by the freeze flag
+     - read the address in the restored last-read register, WEN held low by the freeze flag
+     - blocked by the freeze flag
    * - j+3, resume
      - capture V(j) again
-     - capture the same D 1.2 ns later
-     - capture V(j-1)
+     - closed by the resume flag
      - repeat the access of edge j
-     - repeat the write of edge j
-     - repeat the write of edge j
+     - repeat the writes of edge j
 
-The sample disables every clock gate of the main, shadow and history banks, the register-file write, every ``core_link`` write by the core and the MEN and WEN of every cache SRAM before edge j+1. At edge j+1 a registered freeze flag is set, and at edge j+2 it selects the corrected history into every main copy. The shadow copies take the same value at the following shadow edge, because they share the D input. The comparators are masked for the cycle between j+1 and j+2, so the sample taken at j+1 + 5.2 ns is ignored. The sample taken at j+2 + 5.2 ns checks the restored state. Each SRAM reads at edge j+2 the address that its last-read register held after edge j-1, which is the value restored into that register at the same edge. Its output is then what it was between edges j-1 and j, whether or not the SRAM read at edge j-1.
+From edge j+4 on, every edge does what edge j+1 would have done without the error, three cycles later. The comparators are masked from edge j+1 to edge j+2, so the sample taken at j+1 + 5.2 ns is ignored, since every value captured at the freeze edge is overwritten by the restore. The freeze flag is held for hold past the shadow edge that follows edge j+2, so that the shadow copies and the history gates still see it there, and the resume flag is held in the same way past the shadow edge after j+3. The history is closed at that last shadow edge because it would take back the value that it already holds, and the correction events, which are counted from the history, would then be counted twice (see Decisions under Protected fields of a core).
+
+Each SRAM reads at edge j+2 the address that its last-read register held after edge j-1, which is the value restored into that register at the same edge. Its output is then what it was between edges j-1 and j, whether or not the SRAM read at edge j-1. A read that an SRAM makes at edge j+1, from an address computed from the upset state, changes only the output that the restore reads again, so MEN is not stopped by the sample.
 
 A detected error therefore costs exactly three cycles wherever it occurs, and the values of edge j are captured again at edge j+3. The reference scheme costs two cycles because it feeds the history registers straight into the stage logic. Restoring into the main copies costs one cycle more, but it keeps the restore multiplexer off the logic paths and lets every SRAM repeat its read at the same edge.
 
-A mismatch in the restored state, sampled at j+2 + 5.2 ns, makes edge j+3 a freeze edge, and the sequence restarts from the same history, which has not been loaded since edge j. Each freeze sends one error event to the shared unit, which counts it. A history word with a double-bit error cannot be restored. The core then stops, and the shared unit reports it as the Interface document states.
+The sample taken at j+2 + 5.2 ns checks the restored state. If it is set, edge j+3 is a freeze edge and the sequence restarts from the same history, which the sample closes at the shadow edge after j+3 and which has not been loaded since shadow edge j. That error costs two more cycles, five in all. An error detected in the values of edge j+3 or later starts a new sequence, which restores the history as it stood after shadow edge j (the value restored at edge j+2), and costs three more cycles. Each freeze sends one error event to the shared unit, which counts it. A history word with a double-bit error cannot be restored. The core then stops, and the shared unit reports it as the Interface document states.
 
 Writes into storage without a shadow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The cache SRAMs, the register file and the core's side of ``core_link`` have no shadow. Every write into them takes its address, data and enables straight from ``stage_register`` main outputs, gated only by the sampled error and the freeze flag. None of them is written at a freeze or a restore edge, and a write that is repeated after a rollback writes the same value at the same address. Every cache SRAM write comes from the store pending register or from the refill registers. A read of a word that the pending register holds merges the pending data, so a read repeated after the write returns what the original read returned. Reads may take their address from logic, because the SRAM request register captures the same net at the same edge, and a transient on that net makes its copies disagree. The word address is folded into the data check bits and the set index into the tag parity, so an access to the wrong word or the wrong set is detected.
+The cache SRAMs, the register file, the core's side of ``core_link`` and ``mcycle`` have no shadow. Every write into them takes its address, data and enables straight from ``stage_register`` main outputs, gated only by the voted sample and the freeze flag. The sample blocks the writes of edge j+1 and the freeze flag those of edge j+2. The writes of edge j were computed from V(j-1), so the resume edge repeats them with the same value at the same address. These are under a hundred enables a core: 31 register-file row enables, six macro WEN pins, four ``core_link`` request slots and the two halves of ``mcycle``.
 
-``core_link`` is split at the rollback boundary. The core's request write pointer, response read pointer and reservation count are ``stage_register`` fields and roll back. The shared unit's side (request read pointer, response write pointer and buffer entries) is never frozen or restored. Its pointers are triplicated, and its response entries carry the check bits that the shared unit computes from its response input register. Because the code is linear, the refill folds the word address into those check bits with an XOR of the address term before it stores them in the check macro, and no check bit is computed again from the data. The shared unit reads a request entry only after the history copy of the core's write pointer has passed it, and starts a packet only when all of its beats are visible. A response entry is freed only after the history copy of the core's read pointer has passed it. A rollback therefore neither repeats nor loses a link transfer.
+Every cache SRAM write comes from the store pending register or from the refill registers. A read of a word that the pending register holds merges the pending data, so a read repeated after the write returns what the original read returned. Reads may take their address from logic, because the SRAM request register captures the same net at the same edge, and a transient on that net makes its copies disagree. The word address is folded into the data check bits and the set index into the tag parity, so an access to the wrong word or the wrong set is detected.
+
+A CSR write of ``mcycle`` or ``mcycleh`` is taken into protected field 21 at the edge at which the instruction leaves X, and the counter takes it from that field's main copy at the next edge, when the sample and the freeze flag allow. A read in between gets the written value from field 21, so software sees the write take effect as for any other CSR. A write that a rollback undoes is repeated, which sets the same value again. The three copies of the counter share one incrementer, so a transient there is not detected (see Fault coverage).
+
+``core_link`` is split at the rollback boundary. The core's request write pointer, response read pointer and reservation count are ``stage_register`` fields and roll back. The shared unit's side (request read pointer, response write pointer and buffer entries) is never frozen or restored. Its pointers are triplicated, and its response entries carry the check bits that the shared unit computes from its response input register. Because the code is linear, the refill folds the word address into those check bits with an XOR of the address term before it stores them in the check macro, and no check bit is computed again from the data.
+
+The shared unit reads the history copies of the core's write pointer and read pointer through their SEC-DED decoders, across a path of 6.8 ns from ``clk_shadow`` to ``clk_core``, so it sees a pointer one cycle after the core's write, and an upset of the history copy or of its shadow source is corrected on the way. It reads a request entry only after the history copy of the write pointer has passed it, and starts a packet only when all of its beats are visible. A response entry is freed only after the history copy of the read pointer has passed it. A rollback therefore neither repeats nor loses a link transfer.
 
 Residual detection window
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An upset of a main copy is detected only if its mismatch reaches the error sample register before the sample point. From the sample point to the next core edge, 2.8 ns of the 8.0 ns cycle (35%), an upset of a main copy is not seen. At the next edge the main copy is loaded with its new value and the mismatch is gone. By then both copies of every downstream register have captured values computed from the upset bit, and the history copy has captured the upset bit itself. The mismatch must also cross the comparator and the OR tree before the sample point, so the window opens earlier by that path's delay, which is estimated at about 1.0 ns at the typical corner and 2.0 ns at the slow corner. An upset of a main copy in about the last 3.9 ns of a cycle at the typical corner (about half of the cycle) is therefore not detected, as an estimate until placed timing gives the OR tree's delay. Such an upset changes a result only if the struck bit is used in that cycle. A later sample point would shorten the window but leave less time for the freeze to reach every enable, and the 2.8 ns after the sample point is set by that fan-out (see Timing budgets).
+An upset of a main copy is detected before the next core edge only if its mismatch reaches the error sample register before the sample point. From the sample point to the next core edge, 2.8 ns of the 8.0 ns cycle (35%), it is not. The mismatch must also cross the comparator and the OR tree, so the window opens earlier by that path's delay, estimated at about 1.0 ns at the typical corner and 2.0 ns at the slow corner. This gives about 3.9 ns of each cycle at the typical corner, as an estimate until placed timing gives the OR tree's delay.
 
-An upset of a shadow copy whose mismatch reaches the sample causes a rollback that repairs nothing and is counted. Any other upset of a shadow copy is overwritten at the next shadow edge and has no effect.
+An upset of a main copy in that window is taken at the next edge by both copies of every register downstream and by any write into storage without a shadow that uses it. What follows depends on the struck field:
+
+* A field that is loaded at that edge loses the mismatch, and the upset passes unseen. It no longer reaches the history, which takes the shadow copy. Such an upset changes a result only if the struck bit is used in that cycle.
+* A field that holds (a CSR, a stalled stage register, a ``core_link`` pointer) keeps its mismatch, which the next sample sees. The rollback restores the field and everything downstream from the history, which never took the upset value, and the replay writes again what the upset value wrote, with the right value at the same address. Only a write whose address or enable came from the upset bit (a register-file destination, for example) is left at the wrong place.
+
+An upset of a shadow copy in the window does not reach the sample of its cycle. If the field is loaded at the next edge, the shadow copy is overwritten 1.2 ns later, and the history may have taken the upset value at that shadow edge, with check bits computed before the upset, so a restore corrects it. If the field holds, its mismatch starts a rollback at the next sample, which restores the corrected history. An upset of a shadow copy whose mismatch reaches the sample causes a rollback that repairs nothing and is counted.
+
+A later sample point would shorten the window but leave less time for the writes loop (see Timing budgets).
 
 Caches
 ------
@@ -261,22 +279,95 @@ Clocks
    * - ``clk_core``
      - 125 MHz (8.0 ns)
      - 25 MHz
-     - main and history copies, register files, ``core_link`` buffers, shared unit, port registers, ``clk_core`` reset registers
+     - main copies, register files, ``core_link`` buffers, shared unit, port registers, ``clk_core`` reset registers
    * - ``clk_shadow``
-     - 125 MHz from the same source, 1.2 ns behind ``clk_core`` at the pins, 50% duty cycle
+     - 125 MHz from the same source, 1.2 ns behind ``clk_core`` at the pins, 50% duty cycle within 1%
      - 25 MHz
-     - shadow copies and ``clk_shadow`` reset registers on the rising edge, error sample registers on the falling edge
+     - shadow and history copies, delayed history enables and ``clk_shadow`` reset registers on the rising edge, error sample registers on the falling edge
    * - ``clk_fabric``
      - 100 MHz (10.0 ns), asynchronous to the others
      - 25 MHz
      - pass-through stages
 
-No logic path crosses between ``clk_fabric`` and the core clocks. ``clk_core`` and ``clk_shadow`` are synchronous. Their trees are built together, and their mean insertion delays must match within 100 ps at every corner, so that the phase at the registers stays within 0.1 ns of 1.2 ns. The clock nets use only the clock gate and buffers and inverters of drive 4 and up. Every stage bank of main, shadow and history copies has its own ``clock_gate``.
+No logic path crosses between ``clk_fabric`` and the core clocks. ``clk_core`` and ``clk_shadow`` are synchronous. Their trees are built together, and their mean insertion delays must match within 100 ps at every corner, so that the phase at the registers stays within 0.1 ns of 1.2 ns. The clock nets use only the clock gate and buffers and inverters of drive 4 and up. Every stage bank of main and shadow copies has its own ``clock_gate``, and every 32-bit chunk of a history bank has one.
+
+Both trees fan out by at most eight at every level, the kit's fanout limit, which sign-off applies to clock nets too, so that they need as few levels as their register counts allow. About 8,600 registers on each clock need at least five levels, since 8 to the fourth power is 4,096. The clock pins sit at the north center, up to about 3 mm along the rows and columns from the farthest register, and buffers of drive 16 at the root carry that distance in the upper levels. In flow_run15 the trees were 10 to 12 and 8 to 10 levels deep, with about 2.2 ns of insertion delay at the slow corner and 0.9 ns at the fast corner, or about 0.18 ns and 0.075 ns a level.
+
+The depth of the trees is itself a budget. The two trees share nothing inside the block, so the 5% derate on each tree's insertion delay comes off every path between ``clk_core`` and ``clk_shadow``, 0.1 ns for each nanosecond of insertion. Each level less gives every path into a shadow copy about 8 ps of hold at the fast corner, where its hold padding is sized, and the writes loop from the error sample about 18 ps of setup at the slow corner. The shallower tree is padded at its root until the mean insertion delays match, so the deeper tree sets both. For the same reason the tree builder may not delay one tree to spare hold cells on paths into the other, since the padding of the other tree would follow.
+
+A clock gate's enable is timed against the gate's own clock pin, which is earlier than its registers' by the tree below the gate. A register-file row gate or a history gate of more than eight registers is therefore split in the layout into copies of at most eight registers each, placed at the center of their registers, so that the tree serves each copy with at most one buffer. The copies share the gate's clock, enable and scan enable.
 
 Timing budgets
 --------------
 
 Setup is timed at the slow corner (1.08 V, 125 C) with 5% OCV and a setup uncertainty of 0.24 ns (3% of 8.0 ns). Hold is timed at the slow and fast corners with 50 ps uncertainty. The kit figures below are read from the kit's Liberty at the slow corner for typical slews and loads, and every margin derived from them is an estimate until placed timing replaces it.
+
+Rollback loops
+~~~~~~~~~~~~~~
+
+Four loops carry a detected error from the shadow copies to the edges at which it must act. Times count from core edge j.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loop
+     - From
+     - To
+     - Time
+     - Endpoints
+   * - detection
+     - shadow copies, shadow edge at 1.2 ns
+     - error sample, falling edge of ``clk_shadow`` at 5.2 ns
+     - 4.0 ns on ``clk_shadow``
+     - three sample registers a core
+   * - writes
+     - error sample at 5.2 ns
+     - core edge j+1 at 8.0 ns
+     - 2.8 ns, ``clk_shadow`` falling to ``clk_core``
+     - under a hundred write enables a core
+   * - history
+     - error sample at 5.2 ns
+     - shadow edge j+1 at 9.2 ns
+     - 4.0 ns on ``clk_shadow``
+     - the history gates, one for each 32-bit part of a field, 71 a core before splitting
+   * - restore
+     - freeze flag, core edge j+1
+     - core edge j+2, and the shadow edge 1.2 ns later
+     - 8.0 ns into the main copies and write enables, 9.2 ns into the shadow copies and history gates
+     - about 1,740 restore selects, the write enables and the history gates of a core
+
+The writes loop is the tightest. Its budget is derived below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - sample point to the next core edge
+     - 2.80
+   * - setup uncertainty
+     - -0.24
+   * - derate on the two trees, which share nothing inside the block (5% of about 2.3 ns of insertion delay on each, flow_run12)
+     - -0.23
+   * - insertion-delay mismatch between ``clk_core`` and ``clk_shadow``
+     - -0.10
+   * - clock-to-output of a sample register
+     - -0.45
+   * - WEN setup of the 512x64 macro, up to
+     - -0.60
+   * - left at a 50% duty cycle
+     - 1.18
+   * - duty-cycle allowance of ``clk_shadow`` (1% of 8.0 ns)
+     - -0.08
+   * - left for the vote, the fan-out and the final gate
+     - 1.10
+
+The vote, a fan-out over at least 0.65 mm to each macro row and the final gate are estimated at about 1.25 ns, so the loop has no margin at the estimate, and its placed and routed setup is kept in the stage slack record at every stage. The sample registers therefore sit at the center of their core's region, the core's side of ``core_link`` is placed inside the region near them, and the sample is never split into local copies. A clock gate's enable must arrive before the edge at its own clock pin, which is earlier than its registers' edge by the tree below the gate, so the register-file row gates and the history gates are kept at most one buffer level above their registers, by splitting a gate where needed. The sample registers' clock may be moved later by useful skew where the write endpoints leave room, with the reason written beside it, since a later sample also shortens the residual window.
+
+``clk_shadow`` must have a duty cycle of 49% to 51% at the pins. A 1% error moves the falling edge by up to 80 ps, so the functional constraints add 0.08 ns of setup uncertainty to every path that starts or ends at the falling edge: the detection, writes and history loops. The Integration notes state the requirement for the chip.
+
+Paths
+~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -293,21 +384,33 @@ Setup is timed at the slow corner (1.08 V, 125 C) with 5% OCV and a setup uncert
    * - ``clk_core`` into a shadow copy, setup
      - 9.2 ns
      - A multicycle of two on setup, applied only to rising-edge captures on ``clk_shadow``. The shadow copy always has 1.2 ns more than its main copy.
+   * - shared D input through the encoder into the shadow bank's check bits, setup
+     - 9.2 ns
+     - The same multicycle. A D input that just meets its main copy's setup settles at 7.41 ns, and the check bit must settle by 8.28 ns (9.2 ns less the uncertainty, the setup, the derate on the two trees and the mismatch), which leaves 0.87 ns for the encoder. The encoder is a tree of about 14 inputs a check bit, four levels of XOR2 at about 0.25 to 0.3 ns each at the slow corner, so the slowest fields (the X/M result, the SRAM capture fields, the divider) need about 0.3 ns of setup slack on their main copies (estimate).
    * - ``clk_core`` into a shadow copy, hold
      - at least 1.4 ns at the fast corner
-     - The shadow captures 1.2 ns after the launch. Add 0.05 ns of hold uncertainty, up to 0.10 ns of insertion-delay mismatch between the two trees, and about 0.05 ns for local skew and the derate on two trees that share no path inside the block. A path with no logic needs four or five delay cells of 0.29 to 0.35 ns at the fast corner after a clock-to-output of about 0.17 ns. Hold repair places them on branches that do not also carry a critical setup path. The same applies to every path from ``clk_core`` into a ``clk_shadow`` clock gate enable.
-   * - history copy through the restore input into a shadow copy, hold
-     - not checked
-     - False for hold, because a history copy is never clocked while the freeze flag selects it. The testbench asserts that rule, and the constraint carries the reason.
-   * - freeze flag to the restore select of every main copy
-     - 8.0 ns
-     - A fan-out of about 1,700 a core. The flag is padded once for hold at the root of its select tree.
+     - The shadow captures 1.2 ns after the launch. Add 0.05 ns of hold uncertainty, up to 0.10 ns of insertion-delay mismatch between the two trees, and about 0.05 ns for local skew and the derate on two trees that share no path inside the block. A path with no logic needs four or five delay cells of 0.29 to 0.35 ns at the fast corner after a clock-to-output of about 0.17 ns. Hold repair places them on branches that do not also carry a critical setup path. The same applies to the shadow bank's check bits and to every path from ``clk_core`` into a ``clk_shadow`` clock gate enable, the history gates included.
+   * - history copy through its decoder and the restore input into a main copy
+     - 6.8 ns, ``clk_shadow`` to ``clk_core``
+     - The history changes at a shadow edge and is taken at the next core edge. Its launch comes 1.2 ns after the core edge of its hold check, so it needs no padding.
+   * - history copy through the restore input into a shadow copy
+     - 8.0 ns on ``clk_shadow``
+     - An ordinary path on one clock, timed for setup and hold like any other. The earlier form of the scheme clocked the history on ``clk_core`` and needed a hold exception on this path, which is gone.
+   * - history copy of a ``core_link`` pointer through its decoder to the shared unit
+     - 6.8 ns, ``clk_shadow`` to ``clk_core``
+     - The shared unit sees the pointer one cycle after the core's write.
+   * - freeze flag to the restore selects, the write enables and the history gates
+     - 8.0 ns into the main copies and write enables, 9.2 ns into the shadow copies and history gates
+     - A fan-out of about 1,740 a core. The flag is padded once for hold at the root of its select tree, so that it still holds 1.2 ns after the restore edge. The resume flag reaches the history gates in the same way.
    * - shadow copy to error sample (rise to fall of ``clk_shadow``)
      - 4.0 ns, from 1.2 ns to 5.2 ns
-     - After 0.24 ns of uncertainty, about 0.45 ns of clock-to-output and about 0.3 ns of setup, about 3.0 ns remain for the comparator and the OR tree of a core. The main copy's side of the same comparator has 5.2 ns from the core edge.
-   * - error sample to the next core edge
+     - After 0.24 ns of uncertainty, 0.08 ns of duty-cycle allowance, about 0.45 ns of clock-to-output and about 0.3 ns of setup, about 2.9 ns remain for the comparator and the OR tree of a core. The main copy's side of the same comparator has 5.2 ns from the core edge.
+   * - error sample to the write enables
      - 2.8 ns, from 5.2 ns to 8.0 ns
-     - After 0.24 ns of uncertainty, about 0.45 ns of clock-to-output, about 0.25 ns of vote and about 0.46 ns of SRAM enable setup, about 1.4 ns remain for the fan-out tree to every clock gate enable, the register-file write enable, the ``core_link`` write enables and every cache SRAM's MEN and WEN, across a core region of about 1.2 mm.
+     - Derived under Rollback loops.
+   * - error sample to the history gates (fall to rise of ``clk_shadow``)
+     - 4.0 ns, from 5.2 ns to 9.2 ns
+     - After 0.24 ns of uncertainty, 0.08 ns of duty-cycle allowance, about 0.45 ns of clock-to-output, about 0.25 ns of vote and about 0.3 ns for the gate's enable setup and the buffer level below it, about 2.7 ns remain for the fan-out to the history gates of a core.
    * - voted reset to every asynchronous reset pin
      - 8.0 ns, for recovery before the next edge
      - The tree needs 1.7 to 3.1 ns. The ``clk_shadow`` reset tree has its own 8.0 ns from the shadow edge.
@@ -323,7 +426,7 @@ Setup is timed at the slow corner (1.08 V, 125 C) with 5% OCV and a setup uncert
 
 Every input goes to a plain port register within a few gates of its pin, and every output comes straight from a register. No protected register takes a port directly, because a shadow copy's 1.2 ns hold and the port's setup cannot both be met at the pin. The interrupt inputs therefore reach the cores one cycle after their port registers.
 
-The falling edge of ``clk_shadow`` times both half-cycle paths, so they are timed at a 50% duty cycle, and a duty-cycle error at the pins comes off the slack of one of them. Each stage's setup and hold margin, with its reason, is kept with the technology set-up, and the run records compare the predicted slack of each flow step with the extracted result.
+Each stage's setup and hold margin, with its reason, is kept with the technology set-up, and the run records compare the predicted slack of each flow step with the extracted result.
 
 Test
 ----
@@ -337,14 +440,14 @@ Every register is a scan flop, shadow and history copies included. There are 16 
      - Clock and edge
      - Contents
      - Length each (estimate)
-   * - 0 to 10
+   * - 0 to 6
      - ``clk_core``, rising
-     - main and history copies, register files, ``core_link`` buffers, shared unit, port registers, ``clk_core`` reset registers
-     - about 1,090
-   * - 11 to 13
+     - main copies, register files, ``core_link`` buffers, shared unit, port registers, ``clk_core`` reset registers
+     - about 1,230
+   * - 7 to 13
      - ``clk_shadow``, rising
-     - shadow copies, ``clk_shadow`` reset registers
-     - about 1,110
+     - shadow and history copies with their check bits, delayed history enables, ``clk_shadow`` reset registers
+     - about 1,280
    * - 14
      - ``clk_shadow``, falling
      - error sample registers, three a core
@@ -354,7 +457,9 @@ Every register is a scan flop, shadow and history copies included. There are 16 
      - pass-through stages
      - 288
 
-The lengths follow from about 12,000 ``clk_core``, 3,300 ``clk_shadow`` and 288 ``clk_fabric`` registers, and the stitched netlist gives the final ones. One load of the longest chain takes about 44 us at 25 MHz. A shift simulation through every chain and a four-state simulation from reset, in which no control output is unknown, are the project's own checks.
+The lengths follow from about 8,600 ``clk_core``, 9,000 ``clk_shadow`` and 288 ``clk_fabric`` registers, and the stitched netlist gives the final ones. Because the history copies are on ``clk_shadow``, the two rising edges have about as many registers each and take seven chains each. One load of the longest chain takes about 51 us at 25 MHz. The stitch stops on a netlist whose register counts would shorten the longest chain by more than a tenth under another split, since the constraints and the shift simulation name each chain's clock. No chain ends on the first stage of a synchronizer.
+
+``scan_en`` reaches every scan enable pin through a buffer of drive 16 at its pin and a tree that the stitch builds by location, at most eight pins and 600 um a net. Timing repair leaves nets under case analysis alone, so the stitch also sizes the tree, with its slews read at the slow corner and kept under 0.45 ns, which leaves room for routing under the specification's 1.0 ns. A shift simulation through every chain and a four-state simulation from reset, in which no control output is unknown, are the project's own checks.
 
 Floorplan
 ---------
@@ -417,13 +522,19 @@ The fault model is that of the reference document, section III. It covers a sing
      - Outcome of one fault
    * - main copies
      - shadow comparison, rollback from history
-     - corrected at a cost of three cycles and counted, except in the residual window
+     - corrected at a cost of three cycles and counted, except in the residual window, where only a field that holds is corrected, one cycle later
    * - shadow copies
      - shadow comparison
-     - a rollback that repairs nothing and is counted if its mismatch reaches the sample, otherwise no effect
+     - a rollback that repairs nothing and is counted if its mismatch reaches the sample, a rollback at the next sample if it comes later and the field holds, otherwise no effect
+   * - shadow check bits
+     - SEC-DED of the history word that takes them
+     - no effect alone, the history may take a correctable word
    * - history copies
-     - SEC-DED over each word
+     - SEC-DED over each word, check bits from the shadow bank
      - no effect alone, corrected if a rollback restores the word, core stops with a double-bit error in one word
+   * - delayed history enables
+     - two copies ORed
+     - no effect, because a spurious capture takes the value that the history holds
    * - register file
      - SEC-DED over each register
      - corrected in a correction cycle, written back and counted
@@ -436,7 +547,7 @@ The fault model is that of the reference document, section III. It covers a sing
    * - link buffers
      - core-side pointers in ``stage_register`` fields, shared-side pointers triplicated, response entries under SEC-DED from the shared unit's input register
      - corrected by rollback, vote or SEC-DED
-   * - triplicated registers
+   * - triplicated registers, ``mcycle`` included
      - three copies, majority vote, voted feedback
      - voted out and repaired at the next edge, no visible effect
    * - combinational transients
@@ -448,13 +559,14 @@ The fault model is that of the reference document, section III. It covers a sing
 
 What is not covered:
 
-* An upset of a main copy in the residual detection window, about 3.9 ns of each 8.0 ns cycle at the typical corner (estimate).
+* An upset of a main copy in the residual detection window, about 3.9 ns of each 8.0 ns cycle at the typical corner (estimate), in a field that is loaded at the next edge, and in any field where the upset bit chooses the address or enable of a write at that edge.
 * Two upsets in one register-file, cache or history word, in one tag entry, or in two copies of one triplicated register within one cycle.
 * A transient pulse longer than about 1.1 ns, which both copies can capture.
 * A timing error of more than about 1.1 ns, which both copies capture. A slow path that stays slow may fail again at every retry. The core then makes no progress, its error count rises, and the alarm is sent at the threshold.
 * Plain registers outside the cores' protected state: the shared unit's beat data registers, the link's port registers and the interrupt port registers.
 * The request entries of ``core_link``, which carry no check bits, so an upset there changes the packet that is sent.
 * The LRU bits, whose upset changes only the choice of way to replace.
+* Transients in the incrementer of ``mcycle``, which all three copies take.
 * Transients in the freeze fan-out, and faults in the clock and reset networks other than the reset registers. A transient in the comparators or the OR tree can only cause a rollback that repairs nothing.
 * Faults in the SRAM macros' periphery that the folded addresses do not show.
 * The pass-through, which carries another block's data unchanged and unchecked.
@@ -480,8 +592,8 @@ Protected bits
      - 240
    * - write-back register
      - 40
-   * - CSRs, cycle and instruction counters
-     - 290
+   * - CSRs, the ``mcycle`` write and the instruction counter
+     - 260
    * - divider state
      - 110
    * - cache controllers, store pending register, refill registers
@@ -489,9 +601,9 @@ Protected bits
    * - SRAM request and last-read registers, interrupt registers, ``core_link`` pointers
      - 60
    * - total
-     - about 1,660
+     - about 1,630
 
-These figures are estimates until the list of protected fields at the end of this document gives the exact count from the RTL.
+These figures are estimates until the list of protected fields at the end of this document gives the exact count from the RTL. The ``mcycle`` counter is not among them, because it is a triplicated register of 192 flops.
 
 Cells per protected bit
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -505,9 +617,9 @@ Cells per protected bit
    * - main, shadow and history scan flops
      - 3
      - 191
-   * - history check-bit flops, 7 for 32 bits
-     - 0.22
-     - 14
+   * - shadow and history check-bit flops, 7 for 32 bits in each
+     - 0.44
+     - 28
    * - comparator XOR and share of the OR tree
      - 1.33
      - 18
@@ -522,9 +634,9 @@ Cells per protected bit
      - 18
    * - total
      - about 13
-     - about 350
+     - about 365
 
-The areas are those of the kit's cells (``sg13g2_sdfrbpq_1`` at 63.5 um2, ``sg13g2_xor2_1`` at 14.5 um2, ``sg13g2_mux2_1`` at 18.1 um2). About 1,660 bits at about 13 cells give about 22,000 cells and 0.58 mm2 a core for protection alone. With the register file, the multiplier, the caches' logic and the rest of the pipeline, a core comes to about 47,000 cells and 1.0 mm2, and the block to about 98,000 cells and 2.1 mm2 of cells (estimates). The first synthesis may give up to about 117,000 cells, and the placed block up to about 160,000, which is within what one sign-off level handles at 130 nm.
+The areas are those of the kit's cells (``sg13g2_sdfrbpq_1`` at 63.5 um2, ``sg13g2_xor2_1`` at 14.5 um2, ``sg13g2_mux2_1`` at 18.1 um2). About 1,630 bits at about 13 cells give about 21,000 cells and 0.59 mm2 a core for protection alone. With the register file, the multiplier, the caches' logic and the rest of the pipeline, a core comes to about 47,000 cells and 1.0 mm2, and the block to about 98,000 cells and 2.1 mm2 of cells (estimates). The first synthesis may give up to about 117,000 cells, and the placed block up to about 160,000, which is within what one sign-off level handles at 130 nm.
 
 Macros
 ~~~~~~

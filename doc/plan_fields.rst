@@ -1,7 +1,7 @@
 Protected fields of a core
 --------------------------
 
-Each protected field is one ``stage_register`` and one clock-gating bank. It has a main copy on ``clk_core``, a shadow copy on ``clk_shadow`` that shares the main copy's D input, a comparator, and a history copy with Hsiao SEC-DED check bits. The index of a field is the ``field`` value of an ``INJECT`` write with copy 0 to 3. Bit 0 of each copy is the bit that an injection inverts.
+Each protected field is one ``stage_register`` and one clock-gating bank. It has a main copy on ``clk_core``, a shadow copy on ``clk_shadow`` that shares the main copy's D input and holds the Hsiao SEC-DED check bits computed from it, a comparator, and a history copy on ``clk_shadow`` that takes the shadow copy and its check bits. The index of a field is the ``field`` value of an ``INJECT`` write with copy 0 to 3 or 10 to 13. Bit 0 of each copy is the bit that an injection inverts.
 
 .. list-table::
    :header-rows: 1
@@ -117,10 +117,10 @@ Each protected field is one ``stage_register`` and one clock-gating bank. It has
      - 32
      - 7
    * - 21
-     - ``mcycle``
-     - core
-     - 64
-     - 14
+     - ``mcycle`` write (low and high half selects, written value)
+     - X
+     - 34
+     - 11
    * - 22
      - ``minstret``
      - core
@@ -182,7 +182,7 @@ Each protected field is one ``stage_register`` and one clock-gating bank. It has
      - 3
      - 4
 
-``NUM_FIELDS`` is 34, so an ``INJECT`` of copy 0 to 3 with ``field`` 34 or above arms nothing. The fields hold 1,769 bits and their history copies 456 check bits. The history code is a (39,32) Hsiao code for each 32 bits of a field, starting at bit 0, and the shortest Hsiao code for a last part of fewer than 32 bits. Check bit 0, which copy 3 inverts, belongs to bits 31:0.
+``NUM_FIELDS`` is 34, so an ``INJECT`` of copy 0 to 3 or 10 to 13 with ``field`` 34 or above arms nothing. The fields hold 1,739 bits, and their shadow banks and history copies 453 check bits each. The code is a (39,32) Hsiao code for each 32 bits of a field, starting at bit 0, and the shortest Hsiao code for a last part of fewer than 32 bits. Check bit 0, which copy 3 inverts in the history and copy 10 in the shadow bank, belongs to bits 31:0.
 
 Triplicated registers
 ~~~~~~~~~~~~~~~~~~~~~
@@ -213,7 +213,7 @@ These registers are never frozen or restored. Each has three copies whose majori
      - 1
      - ``clk_core``
    * - 4
-     - history captured at the last edge
+     - history opened at the shadow edge after the last core edge
      - 1
      - ``clk_core``
    * - 5
@@ -248,6 +248,10 @@ These registers are never frozen or restored. Each has three copies whose majori
      - data cache tag fault armed (copy 8)
      - 1
      - ``clk_core``
+   * - 13
+     - ``mcycle``
+     - 64
+     - ``clk_core``
 
 Decisions
 ~~~~~~~~~
@@ -255,7 +259,7 @@ Decisions
 The rules below complete the plan and the interface where they are silent.
 
 Rollback
-  Every field has its own three clock gates. The history gate opens at an edge when the main gate was open at the edge before, except at the freeze, restore and resume edges. After the restore the main copy equals the history, so the history takes every main value exactly once. The enable of the previous edge is held in two flops whose outputs are ORed, because a spurious history update is harmless and a lost one is not. Correction events are counted from the history copy of field 12, so a rollback neither repeats nor loses one, and two events in one cycle reach ``correction_event`` in two consecutive cycles.
+  Every field has its own main and shadow clock gates, and its history bank one gate for each 32-bit part. The shadow gate opens 1.2 ns after the main gate, on the same enable. The history gate opens at a shadow edge when the shadow gate was open at the shadow edge before, except at the shadow edges that follow the freeze, restore and resume edges, where the voted sample, the freeze flag and the resume flag close it. After the restore the main copy equals the history, so the history takes every main value exactly once. The delayed enable is held in two flops on ``clk_shadow`` whose outputs are ORed, because a spurious history capture is harmless and a lost one is not. Correction events are counted from the history copy of field 12 at the shadow edges where it is captured, so a rollback neither repeats nor loses one, and two events in one cycle reach ``correction_event`` in two consecutive cycles.
 
 Simulation of the RTL
   The shadow copies rely on hold padding to capture the value that their main copies took 1.2 ns earlier. A zero-delay simulation of the RTL has no such delay, so it must run ``clk_shadow`` edge-aligned with ``clk_core`` and release ``rst_shadow_n`` with ``rst_core_n``. The 1.2 ns phase is checked by static timing and by gate-level simulation with delays.

@@ -122,7 +122,7 @@ Each core's error event and correction event are sampled by a triplicated regist
 
 ``core_stopped`` is sampled by a triplicated register. ``STATUS`` bit 0 is set one edge after the sample and stays set until reset. The alarm of cause 2 is raised at the same edge, and its data beat carries the count as it stands when the beat leaves the arbiter.
 
-A write of ``INJECT`` with ``delay`` zero loads the fire register directly. Otherwise it arms the fault and loads a triplicated counter with ``delay`` - 1, which counts down once a cycle. The fire register is loaded when the counter reaches zero and holds ``inject_valid`` for the cycle that ends at the firing edge. Copies 0 to 9 go to the core, copy 10 goes to the shared unit, and copies 11 to 15 fire nothing. A write of ``INJECT`` replaces a fault that is armed and has not yet fired. A read of ``INJECT`` returns ``copy`` and ``field`` as written, bit 31 set from the write until the firing edge, and zero in the ``delay`` field.
+A write of ``INJECT`` with ``delay`` zero loads the fire register directly. Otherwise it arms the fault and loads a triplicated counter with ``delay`` - 1, which counts down once a cycle. The fire register is loaded when the counter reaches zero and holds ``inject_valid`` for the cycle that ends at the firing edge. Copies 0 to 13 go to the core, copy 14 goes to the shared unit, and copy 15 fires nothing. A write of ``INJECT`` replaces a fault that is armed and has not yet fired. A read of ``INJECT`` returns ``copy`` and ``field`` as written, bit 31 set from the write until the firing edge, and zero in the ``delay`` field.
 
 Latencies
 ~~~~~~~~~
@@ -165,7 +165,7 @@ These figures follow from the registers as written, and the request channel's fi
 Injection indices
 ~~~~~~~~~~~~~~~~~
 
-A fault of copy 10 goes into one copy of one triplicated register of the shared unit. ``field`` bits 7:2 give the index below and ``field`` bits 1:0 the copy (0 to 2, and 3 fires nothing). The common registers, indices 0 to 20, serve every core and are reached through the ``INJECT`` register of core 0 only. The registers of indices 32 to 49 are those of the core whose ``INJECT`` register was written. Every other index, and indices 0 to 20 of any other core, fire nothing. The fault inverts bit 0 of the chosen copy at the firing edge, except for the two sets of reset registers, as described under Reset registers.
+A fault of copy 14 goes into one copy of one triplicated register of the shared unit. ``field`` bits 7:2 give the index below and ``field`` bits 1:0 the copy (0 to 2, and 3 fires nothing). The common registers, indices 0 to 20, serve every core and are reached through the ``INJECT`` register of core 0 only. The registers of indices 32 to 49 are those of the core whose ``INJECT`` register was written. Every other index, and indices 0 to 20 of any other core, fire nothing. The fault inverts bit 0 of the chosen copy at the firing edge, except for the two sets of reset registers, as described under Reset registers.
 
 .. list-table::
    :header-rows: 1

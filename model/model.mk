@@ -1,6 +1,6 @@
 MODEL_SOURCE := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 MODEL_BUILD ?= $(MODEL_SOURCE)/../build/model
-MODEL_THREADS ?= 2
+MODEL_THREADS ?= 3
 MODEL_TIME_LIMIT ?= 300
 
 # run name, model, constants
@@ -27,7 +27,12 @@ MODEL_FAULT_RUNS := \
   pipeline_fault7:pipeline:FAULT=7 \
   pipeline_fault8:pipeline:FAULT=8 \
   pipeline_fault9:pipeline:FAULT=9 \
-  pipeline_fault10:pipeline:FAULT=10
+  pipeline_fault10:pipeline:FAULT=10 \
+  pipeline_fault11:pipeline:FAULT=11 \
+  pipeline_fault12:pipeline:FAULT=12 \
+  pipeline_fault13:pipeline:FAULT=13 \
+  pipeline_fault14:pipeline:FAULT=14 \
+  pipeline_fault15:pipeline:FAULT=15
 
 model_name = $(word 1,$(subst :, ,$(1)))
 model_source = $(word 2,$(subst :, ,$(1)))

@@ -23,7 +23,7 @@ type
   Code : 0..17;
   Kind : enum { ALU, LOAD, STORE };
   MissState : enum { IDLE, SEND, WAIT, FILL };
-  Phase : enum { RUN, FREEZE, RESTORE };
+  Phase : enum { RUN, FREEZE, RESTORE, RESUME };
   RequestPointer : 0..2*REQUEST_ENTRIES-1;
   ResponsePointer : 0..2*RESPONSE_ENTRIES-1;
 
@@ -57,8 +57,9 @@ type
     value : Bit;
   end;
 
-  -- every register below is a stage_register with a history copy; retired
-  -- exists only in the model and counts instructions that left the write-back register
+  -- every register below is a stage_register with a history copy on the shadow
+  -- edge; retired exists only in the model and counts instructions that left the
+  -- write-back register
   Registers : record
     fetch_pc : Pc;
     fd : Slot;
@@ -78,7 +79,8 @@ type
     retired : Pc;
   end;
 
-  -- storage without a shadow, written only at edges that are not frozen
+  -- storage without a shadow: the sample blocks its writes at the freeze edge and
+  -- the freeze flag at the restore edge, but its reads go on
   Storage : record
     register_file : array [RegisterIndex] of Bit;
     instruction_output : Code;
@@ -104,6 +106,10 @@ var
   history : Registers;
   storage : Storage;
   phase : Phase;
+
+  -- delayed history enables of the link pointers' banks: loaded at the last edge
+  request_loaded : boolean;
+  response_loaded : boolean;
 
   -- shared side of core_link and the memory controller, never rolled back
   request : array [0..REQUEST_ENTRIES-1] of Request;
@@ -131,6 +137,8 @@ var
   retire_cycle : array [0..PROGRAM_LENGTH-1] of 0..CYCLE_LIMIT;
   send_cycle : array [0..PROGRAM_LENGTH-1] of 0..CYCLE_LIMIT;
   unrolled_instruction_last : Pc;
+  seeded_upset_left : boolean;
+  late_shadow_upset : boolean;
 
 -- abstract instruction set: codes 0 and 1 invert a register, 2 to 9 load, 10 to 17 store
 function kind(c : Code) : Kind;
@@ -302,8 +310,31 @@ begin
   end;
 end;
 
+-- history bank at the shadow edge: it takes the shadow copy's output, the value captured
+-- at the last core edge, and a link pointer's bank opens only on its delayed enable
+procedure capture_history();
+var request_write : RequestPointer;
+    response_read : ResponsePointer;
+begin
+  request_write := history.request_write;
+  response_read := history.response_read;
+  history := main;
+  if !request_loaded then
+    assert request_write = main.request_write | FAULT = 14 "history of the request pointer left behind";
+    history.request_write := request_write;
+  elsif late_shadow_upset then
+    -- check bits computed from the upset shadow output make a valid wrong word
+    undefine history.request_write;
+  end;
+  if !response_loaded then
+    assert response_read = main.response_read "history of the response pointer left behind";
+    history.response_read := response_read;
+  end;
+  late_shadow_upset := false;
+end;
+
 -- one edge of the running pipeline: every write below takes its values from main copies
-procedure pipeline_edge(responses : ResponsePointer);
+procedure pipeline_edge(responses : ResponsePointer; history_open : boolean);
 var n : Registers;
     w_done : boolean;
     w_result : Bit;
@@ -326,9 +357,13 @@ var n : Registers;
     a : Address;
     old_response : ResponsePointer;
     link_used : boolean;
+    request_load : boolean;
+    response_load : boolean;
 begin
   n := main;
   link_used := false;
+  request_load := false;
+  response_load := false;
   w_done := true;
   store_to_pending := false;
   fill := false;
@@ -343,6 +378,7 @@ begin
     if kind(main.wb.code) = STORE then
       link_write(false, address_of(main.wb.code), main.wb.value, main.wb.pc, n);
       link_used := true;
+      request_load := true;
     else
       assert main.wb.value = expect[main.wb.pc] "register file written with the wrong value";
       storage.register_file[register_of(main.wb.code)] := main.wb.value;
@@ -378,6 +414,7 @@ begin
               w_done := false;
               assert !link_used "two link writes at one edge";
               link_write(true, a, 0, main.mw.slot.pc, n);
+              request_load := true;
               check_time(send_cycle[main.mw.slot.pc]);
               n.miss := WAIT;
             case WAIT:
@@ -385,6 +422,7 @@ begin
               if main.response_read != responses then
                 n.miss_value := response[main.response_read % RESPONSE_ENTRIES];
                 n.response_read := (main.response_read + 1) % (2 * RESPONSE_ENTRIES);
+                response_load := true;
                 n.miss := FILL;
               end;
             case FILL:
@@ -578,7 +616,11 @@ begin
   end;
 
   old_response := history.response_read;
-  history := main;
+  if history_open then
+    capture_history();
+  end;
+  request_loaded := request_load;
+  response_loaded := response_load;
   main := n;
   free_responses(old_response);
 end;
@@ -596,7 +638,7 @@ var responses : ResponsePointer;
 begin
   responses := response_write;
   controller_edge();
-  pipeline_edge(responses);
+  pipeline_edge(responses, true);
 end;
 
 procedure execute_reference();
@@ -671,6 +713,10 @@ ruleset i0 : Code; i1 : Code; i2 : Code; i3 : Code do
     main.retired := 0;
     history := main;
     phase := RUN;
+    request_loaded := false;
+    response_loaded := false;
+    seeded_upset_left := FAULT = 14 | FAULT = 15;
+    late_shadow_upset := false;
 
     undefine request;
     request_read := 0;
@@ -713,6 +759,8 @@ ruleset i0 : Code; i1 : Code; i2 : Code; i3 : Code do
     storage := saved_storage;
     main := saved_main;
     history := saved_main;
+    request_loaded := false;
+    response_loaded := false;
     memory := saved_memory;
     request_read := 0;
     undefine request;
@@ -721,52 +769,83 @@ ruleset i0 : Code; i1 : Code; i2 : Code; i3 : Code do
     link_pc := 0;
     link_seen := false;
     stores_sent := 0;
+    undefine saved_storage;
+    undefine saved_main;
+    undefine saved_memory;
   end;
 end;
 
--- upset: the registers captured at this edge mismatch their shadows; the first
--- error may come at any edge, a second only at its freeze and restore edges
+-- upset: the registers captured at this edge mismatch their shadows, which the
+-- sample of this cycle sees; an error may come at any running, resume or restore
+-- edge, and one in the registers captured at a freeze edge is masked
 ruleset upset : boolean do
   rule "edge"
-    !finished() & (!upset | errors_left = ERRORS | errors_left > 0 & phase != RUN)
+    !finished() & (!upset | errors_left > 0 & phase != FREEZE)
   ==>
   var responses : ResponsePointer;
+      running : boolean;
+      old_main : Registers;
   begin
     assert cycles < CYCLE_LIMIT "pipeline makes no progress";
     cycles := cycles + 1;
-    if phase != RUN | upset then
-      if phase = RUN & main.miss != IDLE | history.miss != IDLE | read_active | response_write != history.response_read then
+    running := phase = RUN | phase = RESUME;
+    if !running | upset then
+      if running & main.miss != IDLE | history.miss != IDLE | read_active | response_write != history.response_read then
         overlap := true;
       end;
     end;
-    if phase != RUN then
+    if !running then
       lost := lost + 1;
     end;
     responses := response_write;
     controller_edge();
     switch phase
-      case RUN:
-        pipeline_edge(responses);
+      case RUN, RESUME:
+        -- the history is closed at the shadow edge after the resume edge, where it
+        -- would take back the value that it already holds
+        pipeline_edge(responses, phase = RUN);
+        phase := RUN;
         if upset then
           lost := lost + 1;
-          unrolled_instruction_last := main.instruction_last;
+          if FAULT = 5 then
+            unrolled_instruction_last := main.instruction_last;
+          end;
           undefine main;
           errors_left := errors_left - 1;
           phase := FREEZE;
         end;
+
       case FREEZE:
+        -- the banks run on and capture values computed from the upset state, and
+        -- the macros may read from an address computed from it
         if FAULT = 6 then
           if main.wb.valid & kind(main.wb.code) != STORE then
             storage.register_file[register_of(main.wb.code)] := main.wb.value;
           end;
         end;
-        if upset then
-          errors_left := errors_left - 1;
-        else
-          phase := RESTORE;
+        if FAULT = 11 then
+          history := main;
         end;
+        undefine main;
+        undefine storage.instruction_output;
+        undefine storage.data_output;
+        undefine storage.tag_output;
+        undefine request_loaded;
+        undefine response_loaded;
+        phase := RESTORE;
+
       case RESTORE:
+        -- the freeze flag selects the history into every main copy, blocks the
+        -- writes and keeps the history closed
+        old_main := main;
+        if FAULT = 13 then
+          if main.wb.valid & kind(main.wb.code) != STORE then
+            storage.register_file[register_of(main.wb.code)] := main.wb.value;
+          end;
+        end;
         main := history;
+        request_loaded := true;
+        response_loaded := true;
         if FAULT = 5 then
           storage.instruction_output := rom[unrolled_instruction_last];
         elsif FAULT != 4 then
@@ -775,15 +854,35 @@ ruleset upset : boolean do
         if !isundefined(history.data_last) & FAULT != 7 then
           read_data_macros(history.data_last);
         end;
+        if FAULT = 12 then
+          history := old_main;
+        end;
         if upset then
           undefine main;
           errors_left := errors_left - 1;
           phase := FREEZE;
         else
-          phase := RUN;
+          phase := RESUME;
         end;
     end;
   end;
+end;
+
+-- seeded faults of the history's delayed enable and check bits
+rule "delayed enable of the request pointer lost"
+  FAULT = 14 & seeded_upset_left & phase = RUN & request_loaded
+==>
+begin
+  request_loaded := false;
+  seeded_upset_left := false;
+end;
+
+rule "shadow copy of the request pointer upset after the sample"
+  FAULT = 15 & seeded_upset_left & phase = RUN & request_loaded
+==>
+begin
+  late_shadow_upset := true;
+  seeded_upset_left := false;
 end;
 
 rule "program complete"
