@@ -54,7 +54,7 @@ module cluster_link #(
   localparam logic [1:0] MODE_WRITE = 2'd2;
   localparam logic [1:0] MODE_DISCARD = 2'd3;
 
-  localparam logic [3:0] COPY_SHARED = 4'd10;
+  localparam logic [3:0] COPY_SHARED = 4'd14;
 
   // injection indices of the triplicated registers, common part
   localparam int INDEX_CORE_RESET = 0;

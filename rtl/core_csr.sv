@@ -41,6 +41,12 @@ module core_csr
 
   localparam int REGISTERS = 10;
 
+  typedef struct packed {
+    logic high;
+    logic low;
+    logic [31:0] data;
+  } cycle_write_t;
+
   logic [2:0] pins;
   logic [1:0] mstatus;
   logic [2:0] mie;
@@ -50,6 +56,8 @@ module core_csr
   logic [31:0] mcause;
   logic [31:0] mtval;
   logic [63:0] mcycle;
+  logic [63:0] cycle_count;
+  cycle_write_t cycle_write;
   logic [63:0] minstret;
   logic [REGISTERS-1:0] field_mismatch;
   logic [REGISTERS-1:0] field_uncorrectable;
@@ -118,7 +126,6 @@ module core_csr
 
   // next values
   logic [1:0] mstatus_next;
-  logic [63:0] mcycle_next;
   logic [63:0] minstret_next;
 
   always_comb
@@ -128,14 +135,6 @@ module core_csr
       mstatus_next = {1'b1, mstatus[1]};
     else
       mstatus_next = {written[7], written[3]};
-
-  always_comb begin
-    mcycle_next = mcycle + 64'd1;
-    if (write_mcycle)
-      mcycle_next[31:0] = written;
-    if (write_mcycleh)
-      mcycle_next[63:32] = written;
-  end
 
   always_comb begin
     minstret_next = minstret + 64'(retire);
@@ -300,21 +299,50 @@ module core_csr
     .uncorrectable(field_uncorrectable[7])
   );
 
+  // mcycle
+  // The counter is triplicated and outside the rollback, so it counts every
+  // cycle, those of a rollback too. A CSR write is a write into storage
+  // without a shadow: it is registered in a protected field first and reaches
+  // the counter at the next edge, unless the error sample or the freeze flag
+  // blocks it. A read in between sees the written value.
+  logic cycle_write_now;
+  logic [63:0] cycle_written;
+  logic [63:0] cycle_next;
+
   stage_register #(
-    .WIDTH(64),
-    .FIELD(FIELD_MCYCLE)
-  ) mcycle_register (
+    .WIDTH($bits(cycle_write_t)),
+    .FIELD(FIELD_MCYCLE_WRITE)
+  ) cycle_write_register (
     .clk_core,
     .clk_shadow,
     .rst_core_n,
     .rst_shadow_n,
     .protection,
-    .enable(1'b1),
-    .d(mcycle_next),
-    .q(mcycle),
+    .enable(write_mcycle || write_mcycleh || cycle_write.low || cycle_write.high),
+    .d({write_mcycleh, write_mcycle, written}),
+    .q(cycle_write),
     .history(),
     .mismatch(field_mismatch[8]),
     .uncorrectable(field_uncorrectable[8])
+  );
+
+  assign mcycle[31:0] = cycle_write.low ? cycle_write.data : cycle_count[31:0];
+  assign mcycle[63:32] = cycle_write.high ? cycle_write.data : cycle_count[63:32];
+
+  // The sample arrives late in the cycle, so it selects between two sums.
+  assign cycle_write_now = (cycle_write.low || cycle_write.high) && protection.storage_write_enable;
+  assign cycle_written = mcycle + 64'd1;
+  assign cycle_next = cycle_write_now ? cycle_written : cycle_count + 64'd1;
+
+  tmr_register #(
+    .WIDTH(64)
+  ) mcycle_register (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .enable(1'b1),
+    .d(cycle_next),
+    .inject(triple_inject(protection.inject, TRIPLE_MCYCLE)),
+    .q(cycle_count)
   );
 
   stage_register #(

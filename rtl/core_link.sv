@@ -181,7 +181,7 @@ module core_link
   logic slot_write;
   logic [SLOT_WIDTH-1:0] slots [LINK_SLOTS];
 
-  assign slot_write = request.packet.valid && !protection.hold && !protection.restore;
+  assign slot_write = request.packet.valid && protection.storage_write_enable;
 
   for (genvar slot = 0; slot < LINK_SLOTS; slot++) begin : request_slot
     logic slot_clock;

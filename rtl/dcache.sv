@@ -420,7 +420,7 @@ module dcache
 
     // A write while memory holds an access it has already read makes that
     // access read again before it moves on.
-    if (write_now && memory_valid && !memory_advance)
+    if (write.valid && memory_valid && !memory_advance)
       control_next.reread = 1'b1;
     else if (reread_now)
       control_next.reread = 1'b0;
@@ -476,8 +476,8 @@ module dcache
   assign array_busy = control.state == CACHE_SWEEP || control.state == CACHE_FILL || control.state == CACHE_TAG;
   assign port_free = !write.valid && !array_busy;
   assign read_ready = port_free && !control.reread;
-  assign reread_now = control.reread && port_free && !protection.hold && !protection.restore;
-  assign write_now = write.valid && !protection.hold && !protection.restore;
+  assign reread_now = control.reread && port_free;
+  assign write_now = write.valid && protection.storage_write_enable;
 
   // An access in memory stays there while a line or a sweep is written, at
   // every other write edge but a drain, and at the edge where the cache is
@@ -561,6 +561,8 @@ module dcache
   logic read_now;
   logic data_write_now;
   logic tag_write_now;
+  logic data_access;
+  logic tag_access;
   logic [8:0] read_row;
   logic [8:0] macro_address;
   logic data_armed;
@@ -573,10 +575,15 @@ module dcache
   logic [15:0] check_out;
 
   assign read_row = reread_now ? memory_address[10:2] : read_address[10:2];
-  assign read_now = protection.restore || ((read_request || reread_now) && !protection.hold);
+  assign read_now = protection.restore || read_request || reread_now;
   assign data_write_now = write_now && write.data_write;
   assign tag_write_now = write_now && write.tag_write;
   assign macro_address = protection.restore ? last_read_history : (write.valid ? write.address : read_row);
+
+  // MEN follows the write register alone, and only WEN waits for the error
+  // sample, as in the instruction cache.
+  assign data_access = read_now || (write.valid && write.data_write);
+  assign tag_access = read_now || (write.valid && write.tag_write);
 
   stage_register #(
     .WIDTH(9),
@@ -624,7 +631,7 @@ module dcache
 
   sram_512x64 data_macro (
     .clk(clk_core),
-    .enable(read_now || data_write_now),
+    .enable(data_access),
     .write(data_write_now),
     .read(read_now),
     .address(macro_address),
@@ -635,7 +642,7 @@ module dcache
 
   sram_512x16 check_macro (
     .clk(clk_core),
-    .enable(read_now || data_write_now),
+    .enable(data_access),
     .write(data_write_now),
     .read(read_now),
     .address(macro_address),
@@ -646,7 +653,7 @@ module dcache
 
   sram_64x64 tag_macro (
     .clk(clk_core),
-    .enable(read_now || tag_write_now),
+    .enable(tag_access),
     .write(tag_write_now),
     .read(read_now),
     .address(macro_address[8:3]),

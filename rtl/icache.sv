@@ -361,6 +361,8 @@ module icache
   logic read_now;
   logic data_write_now;
   logic tag_write_now;
+  logic data_access;
+  logic tag_access;
   logic [8:0] macro_address;
   logic data_armed;
   logic tag_armed;
@@ -372,12 +374,19 @@ module icache
   logic [15:0] check_out;
 
   // Writes come straight from the write register and stop at the freeze and
-  // restore edges. At the restore edge every macro reads its last-read
-  // address again, so that its output is what it was before the error.
-  assign read_now = protection.restore || (fetch_read && !protection.hold);
-  assign data_write_now = write.valid && write.data_write && !protection.hold && !protection.restore;
-  assign tag_write_now = write.valid && write.tag_write && !protection.hold && !protection.restore;
+  // restore edges. Reads go on at the freeze edge, since at the restore edge
+  // every macro reads its last-read address again, so that its output is
+  // what it was before the error.
+  assign read_now = protection.restore || fetch_read;
+  assign data_write_now = write.valid && write.data_write && protection.storage_write_enable;
+  assign tag_write_now = write.valid && write.tag_write && protection.storage_write_enable;
   assign macro_address = protection.restore ? last_read_history : (write.valid ? write.address : fetch_address[10:2]);
+
+  // MEN follows the write register alone, and only WEN waits for the error
+  // sample. A blocked write leaves MEN set with WEN and REN low, which is no
+  // access.
+  assign data_access = read_now || (write.valid && write.data_write);
+  assign tag_access = read_now || (write.valid && write.tag_write);
 
   stage_register #(
     .WIDTH(9),
@@ -426,7 +435,7 @@ module icache
 
   sram_512x64 data_macro (
     .clk(clk_core),
-    .enable(read_now || data_write_now),
+    .enable(data_access),
     .write(data_write_now),
     .read(read_now),
     .address(macro_address),
@@ -437,7 +446,7 @@ module icache
 
   sram_512x16 check_macro (
     .clk(clk_core),
-    .enable(read_now || data_write_now),
+    .enable(data_access),
     .write(data_write_now),
     .read(read_now),
     .address(macro_address),
@@ -448,7 +457,7 @@ module icache
 
   sram_64x64 tag_macro (
     .clk(clk_core),
-    .enable(read_now || tag_write_now),
+    .enable(tag_access),
     .write(tag_write_now),
     .read(read_now),
     .address(macro_address[8:3]),

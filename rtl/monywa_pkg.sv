@@ -17,12 +17,20 @@ package monywa_pkg;
   localparam logic [3:0] COPY_ICACHE_TAG = 4'd7;
   localparam logic [3:0] COPY_DCACHE_TAG = 4'd8;
   localparam logic [3:0] COPY_TRIPLICATED = 4'd9;
+  localparam logic [3:0] COPY_SHADOW_CHECK = 4'd10;
+  localparam logic [3:0] COPY_HISTORY_ENABLE_0 = 4'd11;
+  localparam logic [3:0] COPY_HISTORY_ENABLE_1 = 4'd12;
+  localparam logic [3:0] COPY_SHADOW_LATE = 4'd13;
 
   // rollback controls shared by every protected field
+  // The main and shadow banks take only stopped and restore, which are
+  // clk_core registers. The voted error sample reaches the writes into
+  // storage without a shadow and the history gates alone.
   typedef struct packed {
     logic scan_en;
-    logic hold;
+    logic stopped;
     logic restore;
+    logic storage_write_enable;
     logic history_enable;
     injection_t inject;
   } protection_t;
@@ -49,7 +57,7 @@ package monywa_pkg;
   localparam int FIELD_MEPC = 18;
   localparam int FIELD_MCAUSE = 19;
   localparam int FIELD_MTVAL = 20;
-  localparam int FIELD_MCYCLE = 21;
+  localparam int FIELD_MCYCLE_WRITE = 21;
   localparam int FIELD_MINSTRET = 22;
   localparam int FIELD_ICACHE_READ = 23;
   localparam int FIELD_ICACHE_WRITE = 24;
@@ -78,7 +86,8 @@ package monywa_pkg;
   localparam int TRIPLE_DCACHE_DATA_ARMED = 10;
   localparam int TRIPLE_ICACHE_TAG_ARMED = 11;
   localparam int TRIPLE_DCACHE_TAG_ARMED = 12;
-  localparam int NUM_TRIPLES = 13;
+  localparam int TRIPLE_MCYCLE = 13;
+  localparam int NUM_TRIPLES = 14;
 
   // copy select of a triplicated register (field bits 1:0) for copy 9
   function automatic logic [2:0] triple_inject(input injection_t inject, input int index);

@@ -16,7 +16,7 @@ module regfile
 
   // The write comes straight from the write-back register, so a repeated
   // write after a rollback writes the same word again.
-  assign write_enable = write.valid && write.rd != 5'd0 && !protection.hold && !protection.restore;
+  assign write_enable = write.valid && write.rd != 5'd0 && protection.storage_write_enable;
   assign inject_selected = protection.inject.valid && protection.inject.copy == COPY_REGISTER_FILE;
 
   assign rows[0] = '0;

@@ -22,14 +22,15 @@ module rollback_control
   logic stopped;
   logic history_captured;
   logic history_enable;
+  logic storage_write_enable;
   logic restore;
   logic [1:0] owed;
   logic [2:0] counted;
   logic [2:0] remaining;
 
   // error sample at the falling edge of clk_shadow
-  // The comparators are masked while the freeze flag is set, because the frozen
-  // main copies and the free shadow copies differ during that cycle.
+  // The comparators are masked while the freeze flag is set, because a held
+  // field that mismatched still does until the restore.
   (* keep *) logic [2:0] sample_copy;
   logic sample_next;
   logic [2:0] sample_inject;
@@ -81,8 +82,15 @@ module rollback_control
 
   assign restore = freeze && !stopped;
 
-  // The history is not written at the freeze, restore and resume edges, so it
-  // takes every main value exactly once and a second error restarts from it.
+  // The sample blocks the writes at the next core edge and the history at the
+  // next shadow edge. The clk_core terms reach the history gates as they reach
+  // a shadow bank, so a shadow edge sees their value from before the core edge
+  // 1.2 ns earlier: the freeze flag blocks the writes at the restore edge and
+  // the history at the shadow edge after it. The resume flag keeps the history
+  // closed one shadow edge more, where it would only take the restored value
+  // again, so that it takes every value once and each correction is counted
+  // once.
+  assign storage_write_enable = !error_sample && !freeze && !stopped;
   assign history_enable = !error_sample && !freeze && !resume && !stopped;
 
   tmr_register #(
@@ -97,8 +105,9 @@ module rollback_control
   );
 
   assign protection.scan_en = scan_en;
-  assign protection.hold = error_sample || stopped;
+  assign protection.stopped = stopped;
   assign protection.restore = restore;
+  assign protection.storage_write_enable = storage_write_enable;
   assign protection.history_enable = history_enable;
   assign protection.inject = inject;
 
@@ -107,7 +116,9 @@ module rollback_control
 
   // correction events
   // Corrections are counted from the history copy of their field, which never
-  // repeats a value, and two in one cycle are sent in two cycles.
+  // repeats a value, and two in one cycle are sent in two cycles. The flag is
+  // loaded at the core edge 1.2 ns before the shadow edge that loads the
+  // history, which is counted at the core edge after.
   assign counted = 3'(owed) + (history_captured ? 3'(corrections[0]) + 3'(corrections[1]) : 3'd0);
   assign correction_event = counted != 3'd0;
   assign remaining = correction_event ? counted - 3'd1 : 3'd0;
