@@ -1,9 +1,9 @@
-# Wire estimates from the extraction rules
+# Wire estimates from the layer RC table
 # The flow's LAYER_PARASITICS_FILE: each stage sources it where it would
-# source the generated setRC.tcl. It sources that table, and then has
-# laypnr's estimates follow the kit's extraction rules
-# (set_extraction_rules_file), also when a step sources setRC.tcl again
-# (-flow). The table alone gave 8 to 26% less wire capacitance than
-# extraction on Metal2 to Metal5 (flow_run8).
+# source the generated setRC.tcl. laypnr then estimates from the table's
+# values alone, at each corner the values that the table gives for it, also
+# after an extraction in the same session has read the extraction rules
+# (set_estimate_model openroad). Every stage therefore estimates with the
+# table that is handed over, at the sign-off's parasitic corners.
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_extraction_rules_file -flow $::env(PLATFORM_DIR)/rcx_patterns.rules
+set_estimate_model openroad

@@ -2,7 +2,8 @@
 export OPENROAD_EXE := $(shell command -v laypnr)
 export PNR_TOOL = laypnr
 # Each stage reads this file in place of the layer table (the flow's
-# LAYER_PARASITICS_FILE): laypnr's estimates then follow the extraction rules.
+# LAYER_PARASITICS_FILE): it sources the table, and laypnr's estimates then
+# take the table's values alone.
 export LAYER_PARASITICS_FILE := $(PROJECT_DIR)/tools/layer_parasitics.tcl
 
 # synthesis
