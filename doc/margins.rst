@@ -1,26 +1,30 @@
 Stage margins and RC correlation
 ================================
 
-The setup paths of ``monywa_cluster`` at the slow corner are long chains of small cells between stage registers. Most of their cells drive a few femtofarads, of which the wire is a large part, so a tenth more wire capacitance costs about 0.3 ns of the 8.0 ns period. Timing seen before routing is therefore only as good as its wire estimates. This document gives the layer RC table's correlation with extraction, the margin that each stage's prediction carries against the extracted design, and the record of the run that measured them.
+The setup paths of ``monywa_cluster`` at the slow corner are long chains of small cells between stage registers, and most of their cells drive a few femtofarads, of which the wire is a large part. Timing seen before routing is therefore only as good as its wire estimates. This document gives the layer RC table that every stage estimates with, its correlation with extraction, the margin that each stage's prediction carries against the extracted design, and the record of the run that measured them.
 
-Estimates before routing
-------------------------
+Layer RC table
+--------------
 
-The technology set-up writes the layer RC table from the extraction rules that the sign-off also uses. For each routing layer it takes a wire of minimum width between the layers below and above, with one neighbour at the track spacing. Resistance is the rules' own figure for that width, and each via takes the technology LEF's resistance per cut. Placement and clock tree timing estimate each signal net as a Steiner tree at the signal value per um, the mean of the layer values over Metal2 to Metal5. Timing after global routing prices each net's global route with the value of each layer that it uses.
+The technology set-up writes the layer RC table at every build from the installed kit's extraction rules and technology LEF, which the sign-off's extraction also reads. Every stage of the flow estimates its wires with this table, synthesis reads it, and it is the table that is handed over.
+
+Resistance per um is the rules' figure for a wire of the layer's width, and each via takes the technology LEF's resistance per cut. Capacitance per um is built from the rules' coupling and fringe values, which the rules give for each side of a wire. Each side is priced by the distance to its nearest other wire, one to six tracks away or none, in the rules' table for the metal that crosses the wire (below it, above it, on both sides or on neither). The shares of these surroundings are the routed occupancy of the design's signal wires, measured on a routed design by the RC correlation check and written into the set-up with the run that measured them. Wire that runs across the layer's direction is priced without neighbours. Extraction draws every routed piece half a width longer at each end, so the value per um of routed length is raised by the width over the layer's mean piece length. The rules are checked to be for the layer's wire width.
+
+The table's common values are nominal, as the rules give them, and belong to the typical corner. The sign-off extracts at nominal and times its slow corner with 1.12 times every capacitance and its fast corner with 0.88 times, with the same resistance at all three (the capacitance unit of its parasitics files). The table gives the flow's slow and fast corners those same scaled values, so that setup is estimated with the maximum capacitance and hold at the fast corner with the minimum. A session without the named corners takes the nominal values. Placement estimates take one value per um for a whole net, the layers' values weighted by their shares of signal wire. The clock value assumes the tree's non-default rule, whose double spacing keeps the nearest neighbour at least two tracks away.
 
 RC correlation
 --------------
 
-``make rc-correlation`` extracts the routed design's DEF with the set-up's rules in openroad, whose extraction the sign-off runs too. Where a sign-off run has timed the same layout, its own parasitics of the slow and fast corners are read instead. Clock nets are left out, since the tree's non-default spacing is no part of the signal values.
+``make rc-correlation`` judges the table on the design of record, read from the DEF that the sign-off reads. Where a sign-off run has extracted that layout, its own slow and fast parasitics are read. Otherwise openroad extracts the DEF with the set-up's rules, which gives the sign-off's nominal file exactly, and the corners are scaled from it as the sign-off scales them. Each corner of the table is judged against that corner's parasitics. Clock nets and nets on a non-default rule are left out.
 
-The extraction gives each net's total capacitance, couplings included, and the sum of its resistors. Each net's totals are set against its routed length on each layer and its via count, and a least-squares solution over all nets, with each net weighted by the inverse of its length, gives the extracted resistance and capacitance per um of each layer and the resistance of each via. Capacitance is solved over the layers alone, since the estimates give vias none. A layer that carries at least 1% of the wire must lie within 5% of the table in both resistance and capacitance, and its solution must have a standard error under 2%, or the layer fails as undecided. The check also prints the table's estimate of the same wires and vias against the extracted totals, and the extracted capacitance per um against the signal value of the placement estimate. It prints the extracted values in the table's form, so that a corrected table can be made from them.
+Each net's extracted total capacitance, couplings included, and the sum of its resistors are set against its routed length on each layer and its via count. A least-squares solution over all nets, each weighted by the inverse of its length, gives the extracted resistance and capacitance per um of each layer and the resistance of each via. A layer that carries at least 1% of the wire must lie within 5% of the table in both resistance and capacitance, and its solution must have a standard error under 2%, or the layer fails as undecided. The check prints the extracted values in the table's form and the routed occupancy in the form that the set-up takes, measured on one signal piece in twenty.
 
 ``make rc-correlation-fails`` builds a table of the extracted values, which must pass, and the same table with the capacitance of the layer that carries most wire raised by 10%, on which that layer alone must fail.
 
 Stage margins
 -------------
 
-``make stage-slack`` times the database of each stage at the slow and the fast corner, with both corners' libraries and the functional constraints. Placement is timed with ideal clocks, later stages with the built tree. Placement and clock tree timing take wires from the placement, global route timing from the global routes, and the routed design is timed with its extracted parasitics. Each stage's worst slack is compared with the routed design's. Setup is judged at the slow corner, where it is signed off, and hold at both corners.
+``make stage-slack`` times the database of each stage at the slow and the fast corner, with both corners' libraries, the functional constraints and the table's values for each corner. Placement is timed with ideal clocks, later stages with the built tree. Placement, the clock tree and global routing take wires from Steiner trees of the placement. The global-route stage's own global routes are priced as well and printed, but not judged, because the place and route tool prices a net that stays within one or two of its 7.2 um gcells at gcell size. The routed design before the ECO is timed with its extracted parasitics at the sign-off's corners, and each stage's worst slack is compared with it. Setup is judged at the slow corner, where it is signed off, and hold at both corners.
 
 .. list-table::
    :header-rows: 1
@@ -28,191 +32,144 @@ Stage margins
    * - Stage
      - Database
      - Clocks
-     - Wires
      - Setup margin (ns)
-     - Hold margin (ns)
+     - Hold margin, slow and fast (ns)
    * - placement
      - ``3_place.odb``
      - ideal
-     - Steiner trees at the signal value
-     - 1.05
+     - 1.10
      - not predicted
    * - clock tree
      - ``4_cts.odb``
      - propagated
-     - Steiner trees at the signal value
      - 0.45
-     - 0.05
+     - 0.26, 0.16
    * - global route
      - ``5_1_grt.odb``
      - propagated
-     - global routes at the layer values
      - 0.45
-     - 0.03
+     - 0.26, 0.16
 
-The margins follow from what each stage leaves out. Two slopes of the design convert a share of wire capacitance into slack. Setup slack at the slow corner moves by up to 0.03 ns for each percent of wire capacitance, and hold slack at the fast corner by 0.002 ns, because hold paths are short and padded with delay cells. Both were measured on the extracted design of flow_run8 with its capacitance scaled by 0.9 and 1.1. The table itself may be 5% off, which is what the correlation allows.
+Setup slack at the slow corner moves by up to 0.03 ns for each percent of wire capacitance (flow_run8, with its extracted capacitance scaled by 0.9 and 1.1; flow_run15's routed design moved by 0.006 ns). The table may be 5% off, which is what the correlation allows, and a Steiner tree, the shortest connection of a net's pins, is taken to miss 10% of the routed length. An estimate may therefore miss 15% of the wire capacitance, which is 0.45 ns of setup slack at the clock tree and global-route stages. Placement adds the tree, which it leaves out altogether. A path can see up to 0.4 ns of skew, and the 5% early and late derates apply to the whole of each register's insertion delay, since the trees of ``clk_core`` and ``clk_shadow`` share nothing inside the block. Behind the clock gates that delay reaches 2.5 ns on the routed tree at the sign-off's slow corner in flow_run15 (1.8 ns in flow_run8), so the derates take another 0.25 ns. That gives 1.10 ns. Hold is not predicted at placement, because hold repair follows the tree.
 
-The placement estimate counts each net as its Steiner tree, which is the shortest connection of its pins. Routed wires are longer by their detours around blockages and crowded regions, taken as 10%. The layer mix moves the mean value by under 1%, because the four layers' values lie within 6% of their mean and the routed wire is spread nearly evenly over them. With the table's 5%, the estimate may miss 15% of the wire capacitance, which is 0.45 ns of setup slack and 0.03 ns of hold slack. The clock tree stage carries the same setup margin. Its hold margin adds 0.02 ns for the tree's own wires, which run on Metal3 to Metal5 and are not part of the correlation. Placement adds the tree, which it leaves out altogether. The tree's insertion delay is 1.4 to 1.8 ns at the slow corner, so a path can see up to 0.4 ns of skew, and the 5% early and late derates on up to 1.8 ns of unshared tree take another 0.18 ns. That gives 1.05 ns. Hold is not predicted at placement, because hold repair follows the tree.
+Hold has two parts. The data wires' 15% moves hold slack by 0.05 ns at the slow corner and 0.07 ns at the fast one, from flow_run15's routed design, whose hold slack moved by 0.0035 and 0.0044 ns for each percent of capacitance between the nominal and the corners' parasitics. The estimated tree sets each register's and macro's clock arrival apart from the routed tree's. Over all 16,696 clock pins of flow_run15, the clock tree database put them between 0.029 ns earlier and 0.172 ns later than routed at the slow corner and between 0.053 ns earlier and 0.032 ns later at the fast one, mostly because the Steiner trees of the long trunk nets carry up to two fifths more capacitance than their routes. A hold path's skew can be off by that whole range, 0.20 ns at the slow corner and 0.085 ns at the fast one. The margins are the sums, rounded up. The fast corner's margin exceeds the flow's hold repair margin of 0.1 ns, so a stage that meets hold by that margin can still miss it once routed.
 
-A global route is priced from gcell to gcell, so its length may differ from the routed wire by up to a gcell at each end of a net. On the short nets that make up the critical paths this is taken as 10% of their length, which with the table's 5% gives the same 15%, or 0.45 ns of setup slack. The tree is routed by then, so the hold margin is that of the wires alone, 0.03 ns.
-
-The margins cover the estimates only. Repair after a stage changes the netlist, and hold padding can land on setup paths, so a stage's slack is a prediction of the routed design only as far as the later repair leaves its worst paths alone. The margins also assume that the table matches the sign-off's extraction at each corner. The sign-off times the slow corner with the capacitance of its maximum RC corner, about 12% above the nominal rules, and the fast corner with its minimum one. The set-up's table is one nominal set, so against the sign-off every setup prediction is about 0.36 ns more optimistic than the margins allow until the table carries its corners.
+The margins cover the estimates only. Repair after a stage changes the netlist, and hold padding can land on setup paths, so a stage's slack is a prediction of the routed design only as far as the later repair leaves its worst paths alone.
 
 ``make stage-slack-fails`` compares the same reports with every margin at zero, which must fail, and with a margin for a stage that has no report, which must stop the comparison.
 
-Correlation record
-------------------
+Correlation record: flow_run15
+------------------------------
 
-The figures are from flow_run8, whose placement is that of flow_run6, with the layer RC table as the set-up wrote it and nominal extraction by the set-up's rules. No sign-off run had timed this layout, so the sign-off's corners were not read.
+The databases of flow_run15 were judged with the table as the set-up now writes it. They were made by stages that estimated from the extraction rules rather than from the table, so the stages' repairs saw other estimates, and the figures below re-time the same databases. The occupancy in the set-up was measured on this design of record, so the correlation is not an independent test of it.
 
-The correlation covered 147,025 routed signal nets with 8,665 mm of wire and 1,090,632 vias. The 3,483 clock nets were left out, and Metal1 carries no routed wire. Every layer fails on capacitance.
+The RC correlation read the routed design after the ECO (161,058 signal nets, 8,838 mm of wire, 1,165,534 vias) with the sign-off's own parasitics from the whole sign-off run of flow_run15. Every layer lies within 3% at both corners, and the vias' resistance within 1% of the table's 20 ohm. Before, the table counted one neighbour at track spacing on one side and had no corners, and extraction gave 1.12 to 1.33 times its capacitance at the typical corner and 1.25 to 1.49 times at the slow one.
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
      - Share of wire
-     - Table C (fF/um)
-     - Extracted C (fF/um)
-     - C ratio
-     - R ratio
-     - Verdict
+     - Extracted over table, before (typical, slow)
+     - Table C, slow (fF/um)
+     - Extracted C, slow (fF/um)
+     - Extracted over table, slow and fast
+     - R, extracted over table
    * - Metal2
-     - 19.6%
-     - 0.1254
-     - 0.1537
-     - 1.226
-     - 1.020
-     - fail
+     - 19.5%
+     - 1.207, 1.352
+     - 0.1742
+     - 0.1696
+     - 0.974
+     - 1.019
    * - Metal3
-     - 30.4%
-     - 0.1384
-     - 0.1708
-     - 1.234
-     - 1.009
-     - fail
+     - 30.1%
+     - 1.307, 1.464
+     - 0.1983
+     - 0.2026
+     - 1.022
+     - 1.013
    * - Metal4
-     - 25.3%
-     - 0.1258
-     - 0.1590
-     - 1.264
-     - 0.995
-     - fail
+     - 25.6%
+     - 1.327, 1.487
+     - 0.1891
+     - 0.1870
+     - 0.989
+     - 0.996
    * - Metal5
-     - 24.7%
-     - 0.1341
-     - 0.1443
-     - 1.076
-     - 1.002
-     - fail
+     - 24.8%
+     - 1.117, 1.251
+     - 0.1650
+     - 0.1678
+     - 1.017
+     - 1.003
 
-Resistance is within 2% on every layer, and the vias' resistance within 1% of the table's 20 ohm. Against the table's estimate of the same wires and vias, extraction gave 1.004 times the resistance and 1.200 times the capacitance. The extracted capacitance per um of wire is 1.206 times the signal value of the placement estimate. The table counts one neighbour at the track spacing on one side of the wire, which is the likely cause, since routed wires at this density often have neighbours on both sides. Metal5 misses least, likely because it lies under TopMetal1, which holds only supply stripes, where the rules assume a full plane above it. The flow's own extraction in its final report gave 2.2% more capacitance and 0.5% less resistance than this one over all nets, and with it the routed design's setup WNS at the slow corner was -0.795 ns instead of -0.675 ns.
+Over all nets, extraction gave 1.003 times the table's estimate of the same wires and vias at each corner, against 1.395 times at the slow corner before. On the global-route database, Steiner trees at the table's slow values carried 0.97 to 1.01 times the routed capacitance in every class of net size from under 2 fF to over 30 fF, and the global routes 1.20 times over all nets.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Stage
-     - Setup, slow (ns)
-     - Hold, slow (ns)
-     - Hold, fast (ns)
-     - Setup against routed (ns)
-     - Verdict
-   * - placement
-     - -0.624
-     - -0.648
-     - -1.001
-     - +0.051
-     - pass
-   * - clock tree
-     - -0.297
-     - -0.538
-     - -0.562
-     - +0.378
-     - pass
-   * - global route
-     - -0.604
-     - -0.546
-     - -0.565
-     - +0.071
-     - pass
-   * - routed, extracted
-     - -0.675
-     - -0.564
-     - -0.574
-     -
-     -
-
-Hold of the clock tree stage lay 0.026 ns (slow) and 0.012 ns (fast) above the routed design's, and that of global route 0.018 and 0.009 ns, all within their margins. Setup TNS at the slow corner was -45.43, -20.66, -502.49 and -825.34 ns from placement to the routed design. The worst routed path runs through 41 cells, nearly all of drive 1, from the divider's state register of core 0 back into it, and its capture clock arrives 0.20 ns before its launch clock.
-
-Every prediction lies within its margin, but not for the reasons that the margins assume. The placement estimate gave 0.80 times and the global route estimate 0.90 times the extracted capacitance of the same nets, each measured once with ``estimate_parasitics -spef_file`` on the stage's database. Both are low mostly because the table is. With the table's values replaced by the extracted ones, the same databases predicted -1.127 ns at placement, -0.668 ns after the tree and -1.348 ns at global route. Placement then lies 0.45 ns and the clock tree stage under 0.01 ns from the routed design, both within their margins. Global route lies 0.67 ns below it, outside its margin, so its routes must count more length than the routed wires on the critical nets, by more than the 10% allowed. With the table as the set-up writes it, that excess cancels most of the table's shortfall.
-
-Scaling the extracted capacitance by 1.12, as the sign-off's slow corner does, gave a setup WNS of -1.036 ns. Scaling it by 0.88 for the fast corner gave a hold WNS of -0.598 ns. These two figures are estimates of the sign-off's result, not its own.
-
-Not run or not checked: the sign-off's own parasitics, the clock nets' correlation, Metal1, TNS against any margin, the repair of a flow run with a corrected table, and any run other than flow_run8.
-
-Second correlation record: flow_run15
--------------------------------------
-
-From flow_run11 on, every stage of the place and route tool estimates wires from the kit's extraction rules rather than from the layer RC table, and the stage predictions are timed with those same estimates (``make stage-slack``). The table remains the wire model of synthesis, and the RC correlation still judges it: on flow_run15's routed design, extraction gave 1.203, 1.265, 1.280 and 1.098 times the table's capacitance on Metal2 to Metal5 and resistance within 2%, so the table fails as before and stays listed as open.
+The stage predictions are held against the routed design before its ECO, extracted by openroad and scaled to the sign-off's corners. Before, each stage estimated from the extraction rules at nominal and the routed design was extracted at nominal at both corners, with the earlier margins (setup 1.05 ns at placement, hold 0.05 ns after the tree and 0.03 ns after global routing, at both corners).
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - Corner, check
-     - Predicted WNS (ns)
-     - Extracted WNS (ns)
+     - Check
+     - Before, predicted and extracted (ns)
+     - After, predicted (ns)
+     - After, extracted (ns)
      - Difference (ns)
      - Margin (ns)
-     - Verdict
    * - placement
-     - slow, setup
-     - +0.176
-     - -0.557
-     - +0.733
-     - 1.05
-     - within
+     - slow setup
+     - +0.092, -0.557
+     - -0.134
+     - -0.625
+     - +0.491
+     - 1.10
    * - clock tree
-     - slow, setup
-     - -0.661
-     - -0.557
-     - -0.104
+     - slow setup
+     - -0.661, -0.557
+     - -0.619
+     - -0.625
+     - +0.006
      - 0.45
-     - within
    * - clock tree
-     - slow, hold
-     - +0.183
-     - +0.194
-     - -0.011
-     - 0.05
-     - within
+     - slow hold
+     - +0.183, +0.194
+     - +0.150
+     - +0.236
+     - -0.086
+     - 0.26
    * - clock tree
-     - fast, hold
-     - -0.145
-     - -0.186
-     - +0.041
-     - 0.05
-     - within
+     - fast hold
+     - -0.145, -0.186
+     - -0.247
+     - -0.239
+     - -0.008
+     - 0.16
    * - global route
-     - slow, setup
-     - -0.622
-     - -0.557
-     - -0.065
+     - slow setup
+     - -0.622, -0.557
+     - -0.624
+     - -0.625
+     - +0.001
      - 0.45
-     - within
    * - global route
-     - slow, hold
-     - +0.164
-     - +0.194
-     - -0.030
-     - 0.03
-     - within
+     - slow hold
+     - +0.164, +0.194
+     - +0.148
+     - +0.236
+     - -0.088
+     - 0.26
    * - global route
-     - fast, hold
-     - -0.148
-     - -0.186
-     - +0.038
-     - 0.03
-     - outside
+     - fast hold
+     - -0.148, -0.186 (outside)
+     - -0.247
+     - -0.239
+     - -0.008
+     - 0.16
 
-The extracted figures are those of the routed design before its ECO, by the set-up's rules at nominal. The placement's prediction is 0.73 ns optimistic because it is read with ideal clocks and before the hold padding behind the tree; the tree and global route stages predict setup within 0.11 ns. Hold at the fast corner after global routing came out 0.038 ns worse than predicted, beyond its margin of 0.03 ns; that miss is listed as open. With the layer table in place of the rules, the same comparison had three of seven predictions outside their margins. Not run or not checked here: the sign-off's own parasitics in the comparison, and any run other than flow_run15.
+All seven predictions lie within their margins. Priced on its global routes, the global-route stage read -1.551 ns of setup slack, 0.93 ns below the routed design, and +0.201 and -0.203 ns of hold. Setup TNS at the slow corner was -0.13, -382.4, -406.4 and -253.8 ns from placement to the routed design.
+
+The flow's own timing of the routed design (``make route-timing``, the place and route tool's own extraction scaled to the sign-off's corners) read -0.620 ns of setup at the slow corner and -0.227 ns of hold at the fast one, against -0.552 and -0.172 ns at nominal before. After the ECO it read -0.947 and -0.205 ns, where the sign-off read -0.792 and -0.210 ns. The same session with the sign-off's own slow parasitics read -0.793 ns, so the constraints and the timer agree with the sign-off, and the place and route tool's own extraction of the ECO's design makes the divider's padded paths slower than the sign-off's extraction does.
+
+Not run or not checked: a flow run whose stages estimate from this table, the clock nets, which the check leaves out (their value in the table is an estimate), Metal1, TNS against any margin, and any run other than flow_run15.

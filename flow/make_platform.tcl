@@ -104,15 +104,46 @@ append tracks "make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y
 write_file $out/make_tracks.tcl $tracks
 
 # layer RC table
-# Per-layer values come from the extraction rules that sign-off also uses. For
-# each routing layer the wire is of minimum width, between the layers below
-# and above, with one neighbour at the track spacing; resistance is the rules'
-# own figure for that width. Vias take the technology LEF's resistance per
-# cut, which is also what the drop analysis reads.
+# Resistance is the extraction rules' figure for a wire of the layer's
+# width, and each via takes the technology LEF's resistance per cut, which
+# is also what the drop analysis reads. Capacitance is the rules' figure for
+# such a wire, taken side by side and averaged over the surroundings that
+# routed signal wires have: on each side the nearest other wire one to six
+# tracks away or none, and metal crossing the wire below it, above it, on
+# both sides or on neither. Wire that runs across the layer's direction has
+# no neighbour along it. Extraction draws every routed piece half a width
+# longer at each end, so the value per um of routed length is raised by the
+# width over the mean length of a piece.
 set rules [split [read_file $stock/rcx_patterns.rules] \n]
+
+# routed occupancy
+# Measured on the routed signal wires of flow_run15 by the RC correlation
+# check, which prints these figures for every routed design it reads. For
+# each layer: the share of each side of a wire whose nearest other wire lies
+# one, two and up to six tracks away, the shares of its length with metal
+# crossing below only, above only and on both sides, the share of its length
+# that runs across the layer's direction, the mean length of a routed piece
+# in um, and the layer's shares of all signal wire and of all clock wire.
+# Metal1 carries no routed wire and takes the figures of Metal2.
+set occupancy {
+  Metal2 { sides { 0.232 0.238 0.147 0.097 0.065 0.050 } crossed { 0.080 0.556 0.135 } across 0.057 piece 2.687 signal 0.195 clock 0.174 }
+  Metal3 { sides { 0.269 0.376 0.143 0.078 0.039 0.028 } crossed { 0.144 0.252 0.367 } across 0.011 piece 6.232 signal 0.301 clock 0.376 }
+  Metal4 { sides { 0.309 0.380 0.115 0.052 0.024 0.028 } crossed { 0.265 0.129 0.399 } across 0.008 piece 13.138 signal 0.256 clock 0.325 }
+  Metal5 { sides { 0.180 0.405 0.135 0.097 0.039 0.026 } crossed { 0.578 0.142 0.028 } across 0.008 piece 19.977 signal 0.248 clock 0.125 }
+}
+dict set occupancy Metal1 [dict get $occupancy Metal2]
+
+# parasitic corners
+# The sign-off extracts at nominal and times its slow corner with 1.12 times
+# every capacitance and its fast corner with 0.88 times, with the same
+# resistance at all three. The table's common values are the nominal ones,
+# which the typical corner and a session without named corners take, and the
+# flow's slow and fast corners get the sign-off's scaled ones.
+set corners { slow 1.12 fast 0.88 }
 
 proc table_rows { rules heading } {
   set rows {}
+  set width ""
   set inside 0
   foreach line $rules {
     if { $line eq $heading } {
@@ -125,6 +156,9 @@ proc table_rows { rules heading } {
     if { [string match "END DIST*" $line] } {
       break
     }
+    if { [regexp {^DIST count [0-9]+ width ([0-9.]+)} $line -> width] } {
+      continue
+    }
     if { [regexp {^[0-9.e-]+ [0-9.e-]+ [0-9.e-]+ [0-9.e-]+$} $line] } {
       lappend rows $line
     }
@@ -132,10 +166,11 @@ proc table_rows { rules heading } {
   if { $rows eq "" } {
     error "no table '$heading' in the extraction rules"
   }
-  return $rows
+  return [list $width $rows]
 }
 
-proc capacitance_at { rows spacing } {
+# per side, coupling and fringe, linear between the rules' distances
+proc side_capacitance { rows spacing } {
   set previous {}
   foreach row $rows {
     lassign $row distance coupling fringe
@@ -153,47 +188,62 @@ proc capacitance_at { rows spacing } {
   return [lindex $previous 1]
 }
 
-set layers { Metal1 Metal2 Metal3 Metal4 Metal5 }
-set spacing { Metal1 0.26 Metal2 0.28 Metal3 0.22 Metal4 0.28 Metal5 0.22 }
-set table ""
-set layer_r {}
-set layer_c {}
-foreach layer $layers {
-  set number [string index $layer end]
-  set below [expr { $number - 1 }]
+# A clock wire's nearest neighbour is at least two tracks away, since the
+# tree's non-default rule doubles the spacing.
+proc layer_capacitance { rules number pitch width figures { nearest 1 } } {
   set above [expr { $number + 1 }]
-  if { $number == 1 } {
-    set heading "Metal 1 UNDER 2"
+  set below [expr { $number - 1 }]
+  set headings [list none "Metal $number OVER 0" above "Metal $number UNDER $above"]
+  if { $number > 1 } {
+    lappend headings below "Metal $number OVER $below" both "Metal $number OVER $below UNDER $above"
   } else {
-    set heading "Metal $number OVER $below UNDER $above"
+    lappend headings below "Metal $number OVER 0" both "Metal $number UNDER $above"
   }
-  set c [capacitance_at [table_rows $rules $heading] [dict get $spacing $layer]]
-  set r [lindex [lindex [table_rows $rules "Metal $number RESOVER 0"] 0] 3]
-  dict set layer_r $layer $r
-  dict set layer_c $layer $c
-  append table [format "set_layer_rc -layer %s -resistance %.5E -capacitance %.5E\n" $layer $r $c]
+  set tables {}
+  foreach { context heading } $headings {
+    lassign [table_rows $rules $heading] rule_width rows
+    if { abs($rule_width - $width) > 1e-6 } {
+      error "the rules give '$heading' for a width of $rule_width um, and the layer's wires are $width um wide"
+    }
+    dict set tables $context $rows
+  }
+
+  set sides [dict get $figures sides]
+  for { set track 1 } { $track < $nearest } { incr track } {
+    lset sides $nearest-1 [expr { [lindex $sides $nearest-1] + [lindex $sides $track-1] }]
+    lset sides $track-1 0.0
+  }
+  lassign [dict get $figures crossed] below_share above_share both_share
+  set none_share [expr { 1.0 - $below_share - $above_share - $both_share }]
+  set along 0.0
+  set open 0.0
+  foreach context { none below above both } share [list $none_share $below_share $above_share $both_share] {
+    set rows [dict get $tables $context]
+    set far [side_capacitance $rows 1e9]
+    set side 0.0
+    set rest 1.0
+    set track 0
+    foreach fraction $sides {
+      incr track
+      set side [expr { $side + $fraction * [side_capacitance $rows [expr { $track * $pitch - $width }]] }]
+      set rest [expr { $rest - $fraction }]
+    }
+    set side [expr { $side + $rest * $far }]
+    set along [expr { $along + 2.0 * $share * $side }]
+    set open [expr { $open + 2.0 * $share * $far }]
+  }
+  set across [dict get $figures across]
+  set ends [expr { 1.0 + $width / [dict get $figures piece] }]
+  return [expr { ((1.0 - $across) * $along + $across * $open) * $ends }]
 }
 
-proc mean { values } {
-  expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }
-}
-
-# Signal wires are taken as spread over Metal2 to Metal5, clock wires over
-# Metal3 to Metal5, where the tree builder's non-default rules put them.
-set signal { Metal2 Metal3 Metal4 Metal5 }
-set clock { Metal3 Metal4 Metal5 }
-append table [format "set_wire_rc -signal -resistance %.5E -capacitance %.5E\n" \
-  [mean [lmap layer $signal { dict get $layer_r $layer }]] \
-  [mean [lmap layer $signal { dict get $layer_c $layer }]]]
-append table [format "set_wire_rc -clock -resistance %.5E -capacitance %.5E\n" \
-  [mean [lmap layer $clock { dict get $layer_r $layer }]] \
-  [mean [lmap layer $clock { dict get $layer_c $layer }]]]
-
-# via resistance from the technology LEF, in kohm per cut
+# layer width, pitch and via resistance from the technology LEF
 set lef [split [read_file $stock/lef/sg13g2_tech.lef] \n]
 set current ""
 set cuts {}
 set via_r {}
+set layer_width {}
+set layer_pitch {}
 foreach line $lef {
   if { [regexp {^LAYER (\S+)} $line -> name] } {
     set current $name
@@ -201,13 +251,70 @@ foreach line $lef {
     dict set cuts $current 1
   } elseif { [regexp {^\s+RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms] && [dict exists $cuts $current] } {
     dict set via_r $current $ohms
+  } elseif { [regexp {^\s+WIDTH\s+([0-9.]+)\s*;} $line -> value] && ![dict exists $layer_width $current] } {
+    dict set layer_width $current $value
+  } elseif { [regexp {^\s+PITCH\s+([0-9.]+)\s*;} $line -> value] } {
+    dict set layer_pitch $current $value
   }
 }
+
+set layers { Metal1 Metal2 Metal3 Metal4 Metal5 }
+set layer_r {}
+set layer_c {}
+set clock_c {}
+foreach layer $layers {
+  set number [string index $layer end]
+  set figures [dict get $occupancy $layer]
+  set width [dict get $layer_width $layer]
+  set pitch [dict get $layer_pitch $layer]
+  dict set layer_r $layer [lindex [lindex [table_rows $rules "Metal $number RESOVER 0"] 1 0] 3]
+  dict set layer_c $layer [layer_capacitance $rules $number $pitch $width $figures]
+  dict set clock_c $layer [layer_capacitance $rules $number $pitch $width $figures 2]
+}
+
+# Placement estimates take one value per um for a whole net, the layers'
+# values weighted by their shares of signal or of clock wire.
+proc weighted { values kind } {
+  set sum 0.0
+  set weight 0.0
+  dict for { layer figures } $::occupancy {
+    if { $layer eq "Metal1" } {
+      continue
+    }
+    set share [dict get $figures $kind]
+    set sum [expr { $sum + $share * [dict get $values $layer] }]
+    set weight [expr { $weight + $share }]
+  }
+  return [expr { $sum / $weight }]
+}
+
+proc table_lines { scale corner indent } {
+  set option [expr { $corner eq "" ? "" : "-corner $corner " }]
+  set lines ""
+  foreach layer $::layers {
+    append lines [format "%sset_layer_rc %s-layer %s -resistance %.5E -capacitance %.5E\n" $indent $option $layer \
+      [dict get $::layer_r $layer] [expr { $scale * [dict get $::layer_c $layer] }]]
+  }
+  append lines [format "%sset_wire_rc %s-signal -resistance %.5E -capacitance %.5E\n" $indent $option \
+    [weighted $::layer_r signal] [expr { $scale * [weighted $::layer_c signal] }]]
+  append lines [format "%sset_wire_rc %s-clock -resistance %.5E -capacitance %.5E\n" $indent $option \
+    [weighted $::layer_r clock] [expr { $scale * [weighted $::clock_c clock] }]]
+  return $lines
+}
+
+set table "# nominal extraction, the typical corner\n"
+append table [table_lines 1.0 "" ""]
 foreach via { Via1 Via2 Via3 Via4 TopVia1 TopVia2 } {
   if { ![dict exists $via_r $via] } {
     error "no resistance for $via in the technology LEF"
   }
   append table [format "set_layer_rc -via %s -resistance %.5E\n" $via [expr { [dict get $via_r $via] / 1000.0 }]]
+}
+foreach { corner scale } $corners {
+  append table "\n# the sign-off's $corner corner, capacitance $scale times nominal, where the session names it\n"
+  append table "if \{ \[sta::find_scene $corner\] ne \"NULL\" \} \{\n"
+  append table [table_lines $scale $corner "  "]
+  append table "\}\n"
 }
 write_file $out/setRC.tcl $table
 

@@ -1,11 +1,13 @@
 # placed timing at the slow corner
 # The constraints carry the 5% derates and the 3% setup uncertainty, and
-# wires are estimated from the placement with the set-up's layer RC table.
+# wires are estimated from the placement with the layer RC table's values for
+# the slow corner, whose capacitance is the sign-off's maximum.
 set platform $::env(PLATFORM_DIR)
 set results $::env(RESULTS_DIR)
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+define_corners slow
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $::env(MACROS) {
-  read_liberty $platform/lib/${macro}_slow_1p08V_125C.lib
+  read_liberty -corner slow $platform/lib/${macro}_slow_1p08V_125C.lib
 }
 read_db $results/3_place.odb
 read_sdc $::env(PROJECT_SDC)

@@ -24,6 +24,14 @@ proc read_table { file_name } {
   set table [interp create]
   $table eval {
     set values {}
+
+    # every corner that the table names is read
+    namespace eval sta {
+      proc find_scene { name } {
+        return $name
+      }
+    }
+
     proc set_layer_rc { args } {
       set corner ""
       set name ""
@@ -97,6 +105,54 @@ proc table_value { table corner kind name quantity } {
   return ""
 }
 
+# routed design
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+read_def $::env(DEF_FILE)
+set block [ord::get_db_block]
+set micron [expr { double([$block getDbUnitsPerMicron]) }]
+
+# parasitics at the sign-off's corners
+# Extraction with the set-up's rules in openroad gives the sign-off's own
+# nominal parasitics. The sign-off times its slow and fast corners with every
+# capacitance scaled by a factor (CORNER_SCALES), and a copy of the file with
+# its capacitance unit scaled gives each corner's. Only the extraction is
+# run where EXTRACT_ONLY is set, for timing the routed design.
+proc write_corners { nominal } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $nominal
+  set files {}
+  foreach { corner scale } $::env(CORNER_SCALES) {
+    set path "[file rootname $nominal]_$corner.spef"
+    set input [open $nominal r]
+    set output [open $path w]
+    set found 0
+    while { [gets $input line] >= 0 } {
+      if { [regexp {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $line -> count unit] } {
+        puts $output "*C_UNIT [expr { $count * $scale }] $unit"
+        set found 1
+        break
+      }
+      puts $output $line
+    }
+    if { !$found } {
+      stop "$nominal gives no capacitance unit"
+    }
+    fcopy $input $output
+    close $input
+    close $output
+    lappend files $corner $path
+  }
+  return $files
+}
+if { [info exists ::env(EXTRACT_ONLY)] } {
+  foreach { corner path } [write_corners $::env(EXTRACTED_SPEF)] {
+    puts "rc_correlation: parasitics of the $corner corner in $path"
+  }
+  exit 0
+}
+
 # Liberty units
 # The table is written in the units of the timing libraries, per um of wire.
 set channel [open $::env(LIBERTY_FILE) r]
@@ -112,44 +168,105 @@ if { ![regexp {pulling_resistance_unit\s*:\s*"([0-9.]+)(ohm|kohm)"} $header -> c
 set ohm [expr { $count * ($unit eq "kohm" ? 1e3 : 1.0) }]
 set table [read_table $::env(RC_TABLE)]
 
-# routed design
-foreach lef $::env(LEF_FILES) {
-  read_lef $lef
-}
-read_def $::env(DEF_FILE)
-set block [ord::get_db_block]
-set micron [expr { double([$block getDbUnitsPerMicron]) }]
-
 # routed length by layer and vias by layer pair
 # Clock nets and nets on a non-default rule are left out, since the tree's
 # wider spacing is no part of the signal table. Patches add no length. Names
-# are kept without escapes, as the SPEF escapes more characters.
+# are kept without escapes, as the SPEF escapes more characters. Every piece
+# of metal, supply and clock wires too, is kept by layer for the occupancy
+# below.
 set routing_layers {}
+set direction {}
+set default_width {}
+set pitch {}
 foreach layer [[ord::get_db_tech] getLayers] {
   if { [$layer getType] eq "ROUTING" } {
     lappend routing_layers [$layer getName]
+    dict set direction [$layer getName] [$layer getDirection]
+    dict set default_width [$layer getName] [$layer getWidth]
+    dict set pitch [$layer getName] [$layer getPitch]
   }
 }
+
+# A piece that runs along its layer is kept under its track, the coordinate
+# across the layer, as its start and end, and a supply piece with its width.
+set tracks {}
+proc keep_piece { layer x1 y1 x2 y2 { width "" } } {
+  if { [dict get $::direction $layer] eq "VERTICAL" } {
+    if { $x1 != $x2 } {
+      return 0
+    }
+    set key "$layer $x1"
+    set start [expr { min($y1, $y2) }]
+    set end [expr { max($y1, $y2) }]
+  } else {
+    if { $y1 != $y2 } {
+      return 0
+    }
+    set key "$layer $y1"
+    set start [expr { min($x1, $x2) }]
+    set end [expr { max($x1, $x2) }]
+  }
+  if { ![info exists ::pieces($key)] && ![info exists ::supply($key)] } {
+    dict lappend ::tracks $layer [lindex $key 1]
+  }
+  if { $width eq "" } {
+    lappend ::pieces($key) $start $end
+  } else {
+    lappend ::supply($key) $start $end $width
+  }
+  return 1
+}
+
 set decoder [odb::dbWireDecoder]
 set nets {}
 set skipped {}
+set clock_length {}
+set across_length {}
+set piece_count {}
+set victims {}
 foreach net [$block getNets] {
   set type [$net getSigType]
-  if { $type ne "SIGNAL" } {
+  if { $type in { POWER GROUND } } {
     dict incr skipped "[string tolower $type] nets"
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if { [$box isVia] || ![dict exists $direction [[$box getTechLayer] getName]] } {
+          continue
+        }
+        set name [[$box getTechLayer] getName]
+        set dx [expr { [$box xMax] - [$box xMin] }]
+        set dy [expr { [$box yMax] - [$box yMin] }]
+        if { $dy > $dx } {
+          set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+          keep_piece $name $x [$box yMin] $x [$box yMax] $dx
+        } else {
+          set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+          keep_piece $name [$box xMin] $y [$box xMax] $y $dy
+        }
+      }
+    }
     continue
   }
   set wire [$net getWire]
   if { $wire eq "NULL" || $wire eq "" } {
-    dict incr skipped "signal nets without wire"
+    dict incr skipped "[string tolower $type] nets without wire"
     continue
   }
-  if { [$net getNonDefaultRule] ne "NULL" && [$net getNonDefaultRule] ne "" } {
+  set judged 1
+  set rule [expr { [$net getNonDefaultRule] ne "NULL" && [$net getNonDefaultRule] ne "" }]
+  set clock [expr { $type eq "CLOCK" || $rule }]
+  if { $type ne "SIGNAL" } {
+    dict incr skipped "[string tolower $type] nets"
+    set judged 0
+  } elseif { $rule } {
     dict incr skipped "nets on a non-default rule"
-    continue
+    set judged 0
   }
   set lengths {}
   set vias {}
+  set across {}
+  set count {}
+  set along {}
   set layer ""
   set previous {}
   $decoder begin $wire
@@ -168,9 +285,17 @@ foreach net [$block getNets] {
       $::odb::dbWireDecoder_POINT - \
       $::odb::dbWireDecoder_POINT_EXT {
         set point [lrange [$decoder getPoint] 0 1]
-        if { [llength $previous] == 2 } {
-          set step [expr { abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1]) }]
-          dict set lengths $layer [expr { [value_or $lengths $layer 0] + $step / $micron }]
+        if { [llength $previous] == 2 && $point ne $previous } {
+          lassign $previous x1 y1
+          lassign $point x2 y2
+          set step [expr { (abs($x2 - $x1) + abs($y2 - $y1)) / $micron }]
+          dict set lengths $layer [expr { [value_or $lengths $layer 0] + $step }]
+          dict incr count $layer
+          if { [keep_piece $layer $x1 $y1 $x2 $y2] } {
+            lappend along [list $layer $x1 $y1 $x2 $y2]
+          } else {
+            dict set across $layer [expr { [value_or $across $layer 0] + $step }]
+          }
         }
         set previous $point
       } \
@@ -188,20 +313,252 @@ foreach net [$block getNets] {
         stop "[$net getName] has a junction in its wire, which this count does not follow"
       }
   }
+  if { $clock } {
+    dict for { name length } $lengths {
+      dict set clock_length $name [expr { [value_or $clock_length $name 0] + $length }]
+    }
+  }
+  if { !$judged } {
+    continue
+  }
   set total [tcl::mathop::+ 0 {*}[dict values $lengths]]
   if { $total < 1.0 } {
     dict incr skipped "nets under 1 um"
     continue
   }
   dict set nets [string map {\\ ""} [$net getName]] [list $lengths $vias $total]
+  dict for { name length } $across {
+    dict set across_length $name [expr { [value_or $across_length $name 0] + $length }]
+  }
+  dict for { name number } $count {
+    dict incr piece_count $name $number
+  }
+  foreach piece $along {
+    lappend victims $piece
+  }
 }
 if { [dict size $nets] < 100 } {
   stop "only [dict size $nets] routed signal nets to compare"
 }
 
+# routed occupancy
+# The figures that the layer RC table's model takes, measured on one signal
+# piece in twenty of those that run along their layer: the share of each
+# side whose nearest other wire lies one to six tracks away, and the shares
+# of the length with metal crossing below only, above only and on both sides.
+# A crossing wire counts over its own pitch to each side of its centre, and a
+# supply wire over its width and 0.2 um more to each side, which is how far
+# extraction of single crossings with the kit's rules felt them.
+set sample 20
+set nearest_tracks 6
+proc merged { flat } {
+  set starts {}
+  set ends {}
+  foreach { start end } [lsort -integer -stride 2 -index 0 $flat] {
+    if { [llength $ends] && $start <= [lindex $ends end] } {
+      if { $end > [lindex $ends end] } {
+        lset ends end $end
+      }
+    } else {
+      lappend starts $start
+      lappend ends $end
+    }
+  }
+  return [list $starts $ends]
+}
+proc union_length { flat } {
+  lassign [merged $flat] starts ends
+  return [expr { [tcl::mathop::+ 0 {*}$ends] - [tcl::mathop::+ 0 {*}$starts] }]
+}
+foreach key [array names pieces] {
+  set pieces($key) [merged $pieces($key)]
+}
+set widest 0
+foreach key [array names supply] {
+  foreach { from to width } $supply($key) {
+    set widest [expr { max($widest, $width) }]
+  }
+}
+dict for { layer keys } $tracks {
+  dict set tracks $layer [lsort -integer -unique $keys]
+}
+
+# tracks of a layer from low to high, both ends included
+proc tracks_between { layer low high } {
+  if { ![dict exists $::tracks $layer] } {
+    return {}
+  }
+  set keys [dict get $::tracks $layer]
+  set first [expr { [lsearch -sorted -integer -bisect $keys [expr { $low - 1 }]] + 1 }]
+  set last [lsearch -sorted -integer -bisect $keys $high]
+  return [lrange $keys $first $last]
+}
+
+# parts of a track's wires between start and end, each with the wire's width
+proc parts_along { layer track start end } {
+  set parts {}
+  set key "$layer $track"
+  if { [info exists ::pieces($key)] } {
+    lassign $::pieces($key) starts ends
+    set width [dict get $::default_width $layer]
+    for { set index [lsearch -sorted -integer -bisect $starts $end] } { $index >= 0 } { incr index -1 } {
+      set to [lindex $ends $index]
+      if { $to <= $start } {
+        break
+      }
+      set from [lindex $starts $index]
+      if { $from < $end } {
+        lappend parts [expr { max($from, $start) }] [expr { min($to, $end) }] $width
+      }
+    }
+  }
+  if { [info exists ::supply($key)] } {
+    foreach { from to width } $::supply($key) {
+      if { $from < $end && $to > $start } {
+        lappend parts [expr { max($from, $start) }] [expr { min($to, $end) }] $width
+      }
+    }
+  }
+  return $parts
+}
+
+# parts of start to end that wires of another layer cover where they cross
+# the track
+proc crossed { layer track start end } {
+  set width [dict get $::default_width $layer]
+  set reach [dict get $::pitch $layer]
+  set widest [expr { max($reach, $::widest / 2 + int(0.2 * $::micron)) }]
+  set covered {}
+  foreach other [tracks_between $layer [expr { $start - $widest }] [expr { $end + $widest }]] {
+    set key "$layer $other"
+    if { [info exists ::pieces($key)] && $other >= $start - $reach && $other <= $end + $reach } {
+      lassign $::pieces($key) starts ends
+      set index [lsearch -sorted -integer -bisect $starts [expr { $track + $width / 2 }]]
+      if { $index >= 0 && [lindex $ends $index] >= $track - $width / 2 } {
+        lappend covered [expr { max($start, $other - $reach) }] [expr { min($end, $other + $reach) }]
+      }
+    }
+    if { [info exists ::supply($key)] } {
+      foreach { from to supply_width } $::supply($key) {
+        set half [expr { $supply_width / 2 + int(0.2 * $::micron) }]
+        if { $from - $supply_width / 2 <= $track && $to + $supply_width / 2 >= $track } {
+          set low [expr { max($start, $other - $half) }]
+          set high [expr { min($end, $other + $half) }]
+          if { $high > $low } {
+            lappend covered $low $high
+          }
+        }
+      }
+    }
+  }
+  return $covered
+}
+
+proc overlap_length { first second } {
+  lassign [merged $first] first_starts first_ends
+  lassign [merged $second] second_starts second_ends
+  set total 0
+  set i 0
+  set j 0
+  while { $i < [llength $first_starts] && $j < [llength $second_starts] } {
+    set low [expr { max([lindex $first_starts $i], [lindex $second_starts $j]) }]
+    set high [expr { min([lindex $first_ends $i], [lindex $second_ends $j]) }]
+    if { $high > $low } {
+      incr total [expr { $high - $low }]
+    }
+    if { [lindex $first_ends $i] < [lindex $second_ends $j] } {
+      incr i
+    } else {
+      incr j
+    }
+  }
+  return $total
+}
+
+array set tally {}
+set index 0
+foreach victim $victims {
+  if { [incr index] % $sample } {
+    continue
+  }
+  lassign $victim layer x1 y1 x2 y2
+  if { [dict get $direction $layer] eq "VERTICAL" } {
+    set track $x1
+    set start [expr { min($y1, $y2) }]
+    set end [expr { max($y1, $y2) }]
+  } else {
+    set track $y1
+    set start [expr { min($x1, $x2) }]
+    set end [expr { max($x1, $x2) }]
+  }
+  set length [expr { $end - $start }]
+  set width [dict get $default_width $layer]
+  set step [dict get $pitch $layer]
+  set tally($layer,length) [expr { [value_or [array get tally $layer,length] $layer,length 0] + $length }]
+
+  # nearest wire on each side, by tracks
+  foreach side { 1 -1 } {
+    set low [expr { $side > 0 ? $track + 1 : $track - $nearest_tracks * $step - $widest }]
+    set high [expr { $side > 0 ? $track + $nearest_tracks * $step + $widest : $track - 1 }]
+    set by_track {}
+    foreach other [tracks_between $layer $low $high] {
+      foreach { from to other_width } [parts_along $layer $other $start $end] {
+        set gap [expr { abs($other - $track) - $width / 2 - $other_width / 2 }]
+        set away [expr { max(1, round(double($gap + $width) / $step)) }]
+        if { $gap > 0 && $away <= $nearest_tracks } {
+          dict lappend by_track $away $from $to
+        }
+      }
+    }
+    set flat {}
+    set before 0
+    for { set away 1 } { $away <= $nearest_tracks } { incr away } {
+      lappend flat {*}[value_or $by_track $away {}]
+      set now [union_length $flat]
+      set tally($layer,side,$away) [expr { [value_or [array get tally $layer,side,$away] $layer,side,$away 0] + $now - $before }]
+      set before $now
+    }
+  }
+
+  # metal crossing below and above
+  set number [lsearch -exact $routing_layers $layer]
+  set below [expr { $number > 0 ? [crossed [lindex $routing_layers $number-1] $track $start $end] : {} }]
+  set above [expr { $number + 1 < [llength $routing_layers] ? [crossed [lindex $routing_layers $number+1] $track $start $end] : {} }]
+  set both [overlap_length $below $above]
+  foreach { context amount } [list below [expr { [union_length $below] - $both }] above [expr { [union_length $above] - $both }] both $both] {
+    set tally($layer,$context) [expr { [value_or [array get tally $layer,$context] $layer,$context 0] + $amount }]
+  }
+}
+
+set wire_length [tcl::mathop::+ 0 {*}[lmap { name entry } $nets { lindex $entry 2 }]]
+set clock_total [tcl::mathop::+ 0 {*}[dict values $clock_length]]
+puts ""
+puts "occupancy of the routed wires, as the layer RC table's model takes it (one signal piece in $sample)"
+foreach layer $routing_layers {
+  if { ![info exists tally($layer,length)] } {
+    continue
+  }
+  set length $tally($layer,length)
+  set sides {}
+  for { set away 1 } { $away <= $nearest_tracks } { incr away } {
+    lappend sides [format %.3f [expr { [value_or [array get tally $layer,side,$away] $layer,side,$away 0] / (2.0 * $length) }]]
+  }
+  set crossing [lmap context { below above both } {
+    format %.3f [expr { [value_or [array get tally $layer,$context] $layer,$context 0] / double($length) }]
+  }]
+  set layer_total 0.0
+  dict for { name entry } $nets {
+    set layer_total [expr { $layer_total + [value_or [lindex $entry 0] $layer 0] }]
+  }
+  puts [format "occupancy %s { sides { %s } crossed { %s } across %.3f piece %.3f signal %.3f clock %.3f }" $layer \
+    $sides $crossing [expr { [value_or $across_length $layer 0] / $layer_total }] \
+    [expr { $layer_total / [dict get $piece_count $layer] }] [expr { $layer_total / $wire_length }] \
+    [expr { $clock_total > 0 ? [value_or $clock_length $layer 0] / $clock_total : 0 }]]
+}
+
 # parasitics
-# Extraction with the set-up's rules, unless parasitics are given by corner
-# (the sign-off's, say). Extraction rewrites the wires, so they are measured
+# Those given by corner (the sign-off's, say), or else the extraction's at
+# the sign-off's corners. Extraction rewrites the wires, so they are measured
 # before it.
 set sources {}
 if { [info exists ::env(SPEF_FILES)] && $::env(SPEF_FILES) ne "" } {
@@ -212,9 +569,7 @@ if { [info exists ::env(SPEF_FILES)] && $::env(SPEF_FILES) ne "" } {
     lappend sources $corner $path
   }
 } else {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(EXTRACTED_SPEF)
-  lappend sources nominal $::env(EXTRACTED_SPEF)
+  set sources [write_corners $::env(EXTRACTED_SPEF)]
 }
 
 # SPEF totals

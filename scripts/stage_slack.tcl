@@ -5,7 +5,8 @@ proc stop { message } {
 
 # stage reports against the extracted design
 # Each report gives lines "STAGE CORNER CHECK WNS TNS". Setup is judged at
-# the slow corner, where it is signed off, and hold at both. A margin of "-"
+# the slow corner, where it is signed off, and hold at both. A margin is one
+# number for both corners or one for each ({ slow 0.26 fast 0.16 }), and "-"
 # means the stage does not predict that check.
 if { [info exists ::env(STAGE_REPORTS)] } {
   set margins $::env(STAGE_MARGINS)
@@ -47,6 +48,12 @@ if { [info exists ::env(STAGE_REPORTS)] } {
       set extracted [lindex [dict get $results $final_stage $corner $check] 0]
       set difference [expr { $predicted - $extracted }]
       set allowed [dict get $margin $check]
+      if { [llength $allowed] > 1 } {
+        if { [llength $allowed] % 2 || ![dict exists $allowed $corner] } {
+          stop "the $check margin of $stage gives no figure for the $corner corner: '$allowed'"
+        }
+        set allowed [dict get $allowed $corner]
+      }
       if { $corner eq "fast" && $check eq "setup" } {
         set verdict "not judged, setup is signed off at the slow corner"
       } elseif { $allowed eq "-" } {
@@ -118,17 +125,27 @@ read_sdc $::env(SDC_FILE)
 if { $clocked } {
   set_propagated_clock [all_clocks]
 }
+# The global-route stage is timed on Steiner trees at the table's values, as
+# placement and the tree are. The place and route tool prices a net that
+# stays within one or two of its 7.2 um gcells at gcell size, so in
+# flow_run15 the global routes carried 1.20 times the routed capacitance (2.5
+# times on nets under 2 fF), against 0.97 to 1.01 times for the Steiner
+# trees. Their slack is printed for the record only.
 if { !$extracted } {
   source $::env(RC_TABLE)
   if { $number == 5 } {
     if { [catch { estimate_parasitics -global_routing } message] } {
       stop "$stage has no global routes to estimate from: $message"
     }
-    set parasitics "global routes"
-  } else {
-    estimate_parasitics -placement
-    set parasitics "placement"
+    foreach corner { slow fast } {
+      foreach { check side } { setup max hold min } {
+        puts [format "stage_slack: %s priced on its global routes, not judged: %s %s WNS %.3f ns TNS %.2f ns" $stage $corner \
+          $check [worst_slack -$side -corner $corner] [total_negative_slack -$side -corner $corner]]
+      }
+    }
   }
+  estimate_parasitics -placement
+  set parasitics "placement"
 } else {
   set parasitics "extraction ($::env(SLOW_SPEF), $::env(FAST_SPEF))"
 }
