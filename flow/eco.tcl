@@ -29,8 +29,10 @@ set_dont_use [concat [cell_list $platform/cells/dont_use.txt] $hold_only]
 # parasitics
 # Sign-off's own extraction is read where a sign-off run has left it, since
 # the repair then aims at the figures that sign-off judges. Otherwise the
-# routed wires are extracted with the kit's rules. Extracted wires reach the
-# timer only through a parasitics file, so they are written and read back.
+# routed wires are extracted with the kit's rules at nominal, and each
+# corner reads that file with its capacitance scaled as the sign-off scales
+# its own. Extracted wires reach the timer only through a parasitics file,
+# so they are written and read back.
 define_process_corner -ext_model_index 0 X
 set slow_spef $::env(ECO_SPEF)
 set fast_spef [string map { slow_1p08V_125C fast_1p32V_m40C } $slow_spef]
@@ -42,9 +44,9 @@ if { $slow_spef ne "" && [file exists $slow_spef] && [file exists $fast_spef] } 
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   set spef [file join [file dirname $::env(ECO_DB)] eco_extracted.spef]
   write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
-  set source "extraction with the kit's rules"
+  source $::env(PROJECT_DIR)/scripts/parasitic_corners.tcl
+  read_parasitic_corners $spef
+  set source "extraction with the kit's rules, capacitance scaled by 1.12 at slow and 0.88 at fast"
 }
 
 proc figures { label } {
@@ -83,8 +85,8 @@ if { $electrical > 0 } {
 # Setup is not repaired here. On the routed designs of flow_run8 to
 # flow_run12 the setup repair made no setup move, and in flow_run12 it put
 # in eleven hold buffers on its own that cost 0.16 ns of setup. Setup is
-# repaired at placement and behind the clock tree, on estimates that follow
-# the extraction rules.
+# repaired at placement and behind the clock tree, on estimates from the
+# layer RC table.
 # Hold is mended by the hold padding of the clock tree stage alone, one
 # delay cell at a pin or on a short branch for each round, where setup
 # keeps room for it. The design's parasitics stay the extracted ones: a

@@ -52,7 +52,7 @@ route_config = design libraries margins routing
 final_inputs = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
 final_config = design libraries routing
 eco_inputs = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_SDC) $(PROJECT_DIR)/flow/eco.tcl \
-  $(PROJECT_DIR)/flow/shadow_hold.tcl \
+  $(PROJECT_DIR)/flow/shadow_hold.tcl $(PROJECT_DIR)/scripts/parasitic_corners.tcl \
   $(wildcard $(FLOW_ECO_SPEF))
 eco_config = design libraries margins routing
 
@@ -192,7 +192,7 @@ check-clock-insertion: $(FLOW_RESULTS)/4_cts.odb
 	grep -h "clock insertion" $(FLOW_REPORTS)/clock_insertion_slow.rpt $(FLOW_REPORTS)/clock_insertion_fast.rpt
 
 # The bad case is a copy of the tree with four more buffers at the root of
-# clk_shadow, about 0.3 ns at the slow corner, and the check must fail on it.
+# clk_shadow, about 0.5 ns at the slow corner, and the check must fail on it.
 check-clock-insertion-fails: $(FLOW_RESULTS)/4_cts.odb
 	mkdir -p $(FLOW_WORK)/checks
 	PLATFORM_DIR=$(FLOW_PLATFORM) MACROS='$(FLOW_MACROS)' PROJECT_SDC=$(FLOW_SDC) DATABASE=$< BAD_DATABASE=$(FLOW_WORK)/checks/cts_late_shadow.odb \
@@ -200,24 +200,6 @@ check-clock-insertion-fails: $(FLOW_RESULTS)/4_cts.odb
 	$(call clock_insertion,$(FLOW_WORK)/checks/cts_late_shadow.odb,slow,$(INSERTION_LIMIT)) > $(FLOW_WORK)/checks/clock_insertion_bad.log 2>&1; test $$? -eq 1
 	grep -q "clock insertion: FAIL" $(FLOW_WORK)/checks/clock_insertion_bad.log
 	@echo "the clock insertion check fails on a tree with a late clk_shadow root as it should"
-
-# hand-off views
-# GDS, LEF, Liberty and SPEF at each corner, netlist and constraints, from
-# the final design after the ECO. The timing models are made from a copy of
-# the functional constraints without the driving cells at the ports.
-HANDOFF_DIR = $(abspath $(FLOW_BUILD)/../handoff)
-HANDOFF_CORNERS = slow typ fast
-
-$(HANDOFF_DIR)/monywa_cluster.gds: $(FLOW_ECO_RESULTS)/6_final.gds $(PROJECT_DIR)/flow/handoff.tcl $(FLOW_SDC)
-	mkdir -p $(HANDOFF_DIR)
-	grep -v '^set_driving_cell' $(FLOW_SDC) > $(HANDOFF_DIR)/views.sdc
-	$(foreach corner,$(HANDOFF_CORNERS),PLATFORM_DIR=$(FLOW_PLATFORM) MACROS='$(FLOW_MACROS)' CORNER=$(corner) HANDOFF_DIR=$(HANDOFF_DIR) \
-	  HANDOFF_SDC=$(HANDOFF_DIR)/views.sdc DATABASE=$(FLOW_ECO_RESULTS)/6_final.odb FILL_CELLS='$(call config_value,FILL_CELLS)' \
-	  $(TIME_STAGE) $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_THREADS) $(PROJECT_DIR)/flow/handoff.tcl > $(HANDOFF_DIR)/$(corner).log 2>&1 \
-	  || { tail -20 $(HANDOFF_DIR)/$(corner).log; exit 1; };)
-	rm $(HANDOFF_DIR)/views.sdc
-	cp $(PROJECT_DIR)/constraints/monywa_cluster_func.sdc $(PROJECT_DIR)/constraints/monywa_cluster_shift.sdc $(HANDOFF_DIR)/
-	cp $< $@
 
 # timing of the routed design before and after the ECO, one corner a session
 .PHONY: route-timing eco-timing
@@ -232,7 +214,7 @@ route-timing: $(FLOW_RESULTS)/6_final.odb
 eco-timing: $(FLOW_ECO_RESULTS)/6_final.odb
 	$(call stage_timing,$<,$(FLOW_WORK)/reports/ihp-sg13g2/monywa_cluster/eco/6_final_timing)
 
-.PHONY: platform synth floorplan place placed-report early cts route final gds eco handoff
+.PHONY: platform synth floorplan place placed-report early cts route final gds eco
 platform: $(FLOW_PLATFORM)/README
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -251,7 +233,6 @@ route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.odb
 gds: $(FLOW_RESULTS)/6_final.gds
 eco: $(FLOW_ECO_RESULTS)/6_final.gds
-handoff: $(HANDOFF_DIR)/monywa_cluster.gds
 
 # constraints and taps before routing, on the placed design
 early: $(FLOW_RESULTS)/3_place.def

@@ -20,9 +20,12 @@ if { ![dict exists $corner_files $corner] } {
   exit 1
 }
 lassign [dict get $corner_files $corner] cells macro_corner
-read_liberty $platform/lib/$cells.lib
+# The session's corner carries its name, so that the wire estimates below
+# take the layer table's values for that corner.
+define_corners $corner
+read_liberty -corner $corner $platform/lib/$cells.lib
 foreach macro $::env(MACROS) {
-  read_liberty $platform/lib/${macro}_$macro_corner.lib
+  read_liberty -corner $corner $platform/lib/${macro}_$macro_corner.lib
 }
 read_db $::env(DATABASE)
 set ::clock_tree_built 1

@@ -213,9 +213,11 @@ if { $report eq "" } {
 }
 
 # parasitics
-# Routed wires are extracted with the set-up's rules, earlier ones are
-# estimated from the placement. Extraction refuses a net without wire, so a
-# design with unrouted nets is timed on estimates and says so.
+# Routed wires are extracted with the set-up's rules at nominal, and each
+# corner reads them with the capacitance that the sign-off gives it. Earlier
+# wires are estimated from the placement with the layer table's values for
+# each corner. Extraction refuses a net without wire, so a design with
+# unrouted nets is timed on estimates and says so.
 set estimated [expr { !$routed }]
 if { $routed && [catch { extract_parasitics -ext_model_file $::env(RCX_RULES) } message] } {
   if { [llength $unrouted] == 0 } {
@@ -230,7 +232,11 @@ if { $estimated } {
   estimate_parasitics -placement
 } else {
   write_spef $::env(SPEF_FILE)
-  read_spef $::env(SPEF_FILE)
+  source [file join [file dirname [info script]] parasitic_corners.tcl]
+  if { [catch { read_parasitic_corners $::env(SPEF_FILE) } message] } {
+    puts "flow_gate: the extracted wires could not be read at the corners, so slack is not judged: $message"
+    exit 2
+  }
 }
 
 # slack at both corners
