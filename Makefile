@@ -4,6 +4,7 @@ BUILD := build
 
 include flow/flow.mk
 include scripts/gate.mk scripts/correlation.mk
+include flow/handoff.mk
 include tools/installed.mk tools/equivalence.mk tools/simulation.mk
 -include model/model.mk
 
