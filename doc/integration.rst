@@ -1,40 +1,49 @@
 Integration
 ===========
 
-``monywa_cluster`` is delivered as a hard block, a rectangle of 1.5:1 with its long side east to west, holding two self-checking RV32IM cores with their caches, the shared unit that connects them to the memory controller, and two pipeline stages of the packet I/O block's 144-bit path. The memory controller sits against the north edge. The packet I/O path enters on the west edge and leaves on the east edge. This document states what the chip must provide and what it may rely on. What is seen at the ports is specified in the Interface document, and the block's structure and timing derivations are in the plan.
+``monywa_cluster`` is delivered as a hard block, a rectangle of 1.5:1 with its long side east to west, holding two self-checking RV32IM cores with their caches, the shared unit that connects them to the memory controller, and two pipeline stages of the packet I/O block's 144-bit path. The memory controller sits against the north edge. The packet I/O path enters on the west edge and leaves on the east edge. This document states what the chip must provide and what it may rely on. The packets of the memory link are specified in the Interface document, and the block's structure and timing derivations are in the plan.
+
+Figures marked flow_run15 are those of the design of record, built at commit 8886eaf, and of its whole sign-off run. They are replaced by those of the final run.
 
 Outline and layers
 ------------------
 
-The outline is fixed at RTL freeze, from the first full synthesis at 62% utilization. The starting estimate is about 2,510 by 1,675 um, and the cell area derived in the plan points to about 2,730 by 1,820 um. The LEF view gives the frozen size.
+The outline is frozen at 2,641.92 by 1,761.48 um (4.654 mm2). The block's rows and cells lie inside a core that is inset 22.56 um from the east and west edges and 15.12 um from the north and south edges.
 
 Signals use Metal1 to Metal5. The block's power grid uses Metal5 and TopMetal1, and its TopMetal1 stripes run north to south. TopMetal2 is the chip's, and the chip may route over the block on TopMetal2 only.
 
 Pins
 ----
 
-The memory link and clock pins sit in the gap between the two cores' instruction cache macros at the middle of the north edge. The interrupt, reset and scan pins sit in the gap between the data cache macros at the middle of the south edge. North and south pins are on a vertical routing layer, and west and east pins are on Metal5. The LEF view gives each pin's layer and position.
+Every signal pin lies on the outline. The memory link and clock pins sit in the gap between the two cores' instruction cache macros at the middle of the north edge. The interrupt, reset and scan pins sit in the gap between the data cache macros at the middle of the south edge. On both edges the pins stand 0.96 um apart and take Metal2 and Metal4 in turn, starting with Metal2 at the west end, so that neighbours share no track. Each is 0.20 um wide and reaches 0.72 um into the block. The west and east pins are on Metal5, 11.76 um apart, 0.20 um tall and 0.72 um deep.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Place
+     - Place (flow_run15)
+     - Layer
      - Order
    * - north
-     - centered on the die's center line
+     - x = 1,257.12 to 1,384.80 um, centered on the die's center line
+     - Metal2, Metal4 in turn
      - from west to east: ``mem_rsp_data[0]`` to ``mem_rsp_data[63]``, ``mem_rsp_valid``, ``mem_rsp_ready``, ``clk_core``, ``clk_shadow``, ``mem_req_ready``, ``mem_req_valid``, ``mem_req_data[0]`` to ``mem_req_data[63]``
    * - south
-     - centered on the die's center line
+     - x = 1,302.24 to 1,339.68 um, centered on the die's center line
+     - Metal2, Metal4 in turn
      - from west to east: ``scan_in[k]``, ``scan_out[k]`` for k = 0 to 7, ``irq_external[0]``, ``irq_timer[0]``, ``irq_software[0]``, ``rst_core_n``, ``scan_en``, ``irq_external[1]``, ``irq_timer[1]``, ``irq_software[1]``, ``scan_in[k]``, ``scan_out[k]`` for k = 8 to 15
    * - west
-     - evenly over the height of core 0's tag column
-     - from south to north: ``fabric_in[0]`` to ``fabric_in[71]``, ``clk_fabric``, ``fabric_in[72]`` to ``fabric_in[143]``
+     - y = 21.00 to 1,714.44 um, over the height of core 0's tag column
+     - Metal5
+     - from south to north: ``fabric_in[0]`` to ``fabric_in[71]``, ``clk_fabric`` (y = 867.72 um), ``fabric_in[72]`` to ``fabric_in[143]``
    * - east
      - at the same heights as the west pins
+     - Metal5
      - ``fabric_out[i]`` level with ``fabric_in[i]``, and no pin level with ``clk_fabric``
 
-The clock pins are in the middle of the north group, so the trees of ``clk_core`` and ``clk_shadow`` start on the center line between the two mirrored cores. Each ``fabric_out`` bit is level with its ``fabric_in`` bit, so the neighbours' buses line up across the block.
+The clock pins are in the middle of the north group, so the trees of ``clk_core`` and ``clk_shadow`` start on the center line between the two mirrored cores. Each ``fabric_out`` bit is level with its ``fabric_in`` bit, so the neighbours' buses line up across the block. The supply pins are the TopMetal1 stripes described under Power.
+
+The LEF view carries antenna data for every signal pin, the gate or diffusion area behind it and the area of the block's own wire on it, for the chip's antenna check.
 
 Clocks
 ------
@@ -44,25 +53,51 @@ Clocks
 
    * - Clock
      - Functional mode
-     - Relation
+     - At the block's pins
    * - ``clk_core``
      - 125 MHz (8.0 ns)
      - reference of the memory link, interrupts and reset
    * - ``clk_shadow``
-     - 125 MHz (8.0 ns), 50% duty cycle
-     - from the same source as ``clk_core``, 1.2 ns behind it at the block's pins, synchronous
+     - 125 MHz (8.0 ns)
+     - from the same source as ``clk_core``, 1.2 ns behind it, synchronous, duty cycle 50% plus or minus 1%
    * - ``clk_fabric``
      - 100 MHz (10.0 ns)
      - asynchronous to both, used by the pass-through only
 
-The block is timed with ``clk_shadow`` exactly 1.2 ns behind ``clk_core`` at its pins. A longer lag comes off the hold slack of every path into a shadow copy, and a shorter one off the setup slack of the single-cycle path from each ``clk_core`` reset register to its ``clk_shadow`` copy. The chip must therefore derive both clocks from one source and match their delays up to the block's pins. The falling edge of ``clk_shadow`` times the block's error sample, so its duty cycle must be 50%. Until the routed block's slacks are known, the chip should hold the lag within 50 ps of 1.2 ns and the falling edge within 0.1 ns of 4.0 ns after the rising edge. Both figures are provisional.
+The chip must derive ``clk_core`` and ``clk_shadow`` from one source and deliver ``clk_shadow`` 1.2 ns after ``clk_core`` at the block's pins. The block is timed with exactly that lag. A longer lag comes off the hold slack of every path from ``clk_core`` into a shadow copy or a shadow bank's clock gate, and a shorter one off the setup slack of the single-cycle path from each ``clk_core`` reset register to its ``clk_shadow`` copy. The constraints allow 50 ps of hold uncertainty on each clock, which must cover the skew between the two pins as well as the block's own. In flow_run15 those hold paths miss by 0.143 ns at the fast corner (0.210 ns in the sign-off), so the block leaves no room for a lag error yet.
 
-Port budgets count from the mean clock arrival at the block's port registers. The Liberty views give the block's clock insertion delays, and the chip balances the memory controller's ``clk_core`` and the neighbours' ``clk_fabric`` registers against them. In shift mode every clock runs at 25 MHz, and their relation is free, because every scan chain is in one clock domain on one edge.
+The falling edge of ``clk_shadow`` clocks the error sample registers, 4.0 ns after the rising edge at a 50% duty cycle. The chip must hold the duty cycle at the pins to 50% plus or minus 1%, which places the falling edge between 3.92 and 4.08 ns after the rising edge. The 80 ps come off the slack of one of the two half-cycle paths (shadow copy to error sample, and error sample to the next ``clk_core`` edge). The constraints of flow_run15 time the falling edge at exactly 4.0 ns, so that margin is not yet carried in them.
 
-Port budgets
-------------
+Inside the block the trees of ``clk_core`` and ``clk_shadow`` share nothing, and their mean insertion delays are matched within 0.1 ns at every corner. In flow_run15 ``clk_shadow`` lies 0.050 ns (slow) and 0.041 ns (fast) behind ``clk_core`` at the registers, measured after the clock tree stage. The phase at the registers is therefore the phase at the pins.
 
-Every input goes to a plain register within a few gates of its pin, and every output comes straight from a register. The external delays are the specification's, and the minimum external delay is 0.0 ns on every port. Each port is timed with an ``sg13g2_buf_4`` driver and a 10 fF load.
+The timing models give each clock's insertion delay from its pin to the registers. The figures below are the models' clock tree paths for a rising edge with a sharp input (flow_run15).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``clk_core``
+     - 2.11 to 2.30
+     - 1.32 to 1.44
+     - 0.87 to 0.95
+   * - ``clk_shadow``
+     - 2.18 to 2.35
+     - 1.38 to 1.49
+     - 0.95 to 1.02
+   * - ``clk_fabric``
+     - 0.72 to 0.74
+     - 0.48 to 0.50
+     - 0.34 to 0.36
+
+Port budgets count from the mean clock arrival at the block's registers, so the chip must clock the memory controller's link registers at the block's ``clk_core`` pin time plus this insertion delay, and the neighbours' pass-through registers at the ``clk_fabric`` pin time plus its insertion delay. The hand-off constraints name the register whose arrival stands for that mean. In shift mode every clock runs at 25 MHz, and their relation is free, because every scan chain is in one clock domain on one edge.
+
+Port budgets and port registers
+-------------------------------
+
+Every input goes to a plain port register, or to three voted copies, within a few gates of its pin. Every output comes from a register or from the vote of three. The external delays are the specification's, and the minimum external delay is 0.0 ns on every port. Each port is timed with an ``sg13g2_buf_4`` driver and a 10 fF load.
 
 .. list-table::
    :header-rows: 1
@@ -96,6 +131,28 @@ Every input goes to a plain register within a few gates of its pin, and every ou
      - 10.0 ns input and output
      - 30.0 ns
 
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Port registers
+   * - ``mem_rsp_valid``, ``mem_rsp_data``
+     - the response input register of ``u_link_port``: the valid bit, the framing field (bits 63 to 55) and the register field (bits 47 to 40) in three voted copies, the other bits plain
+   * - ``mem_req_ready``
+     - no register of its own, it drives only the load enables of the request output register and its spare register
+   * - ``mem_req_valid``, ``mem_req_data``
+     - the request output register of ``u_link_port``: the valid bit and the framing field voted from three copies, the other bits plain
+   * - ``mem_rsp_ready``
+     - the ready register of ``u_link_port``, three voted copies, high from two edges after reset
+   * - ``irq_external``, ``irq_timer``, ``irq_software``
+     - one register of three voted copies for each core (``g_interrupt[k].u_interrupt``)
+   * - ``rst_core_n``
+     - the three ``clk_core`` reset registers of ``u_reset_control``
+   * - ``fabric_in``, ``fabric_out``
+     - stage 1 and stage 2 of ``u_fabric_pipe``, in the west and east edge strips
+   * - ``scan_in``, ``scan_out``
+     - the first and last register of each chain
+
 Reset
 -----
 
@@ -115,59 +172,188 @@ The memory controller must follow the rules below. The packets, opcodes and orde
 
 ``mem_rsp_ready`` is high in every cycle after edge R+2, and it never depends on the request channel. The controller may therefore stop taking requests while it delivers responses without risk of deadlock.
 
-Pass-through latency
---------------------
+Pass-through
+------------
 
-``fabric_out`` equals ``fabric_in`` as sampled at the second rising edge of ``clk_fabric`` before. Both neighbours rely on this latency of exactly two ``clk_fabric`` cycles. It holds through a reset of the block, because the two stages have no reset and no logic path joins them to the core clocks. In shift mode the two stages form a scan chain, and ``fabric_out`` then carries that chain's contents.
+``fabric_out`` equals ``fabric_in`` as sampled at the second rising edge of ``clk_fabric`` before. Both neighbours rely on this latency of exactly two ``clk_fabric`` cycles. It holds through a reset of the block, because the two stages have no reset and no logic path joins them to the core clocks. In shift mode the two stages form scan chain 15, and ``fabric_out`` then carries that chain's contents.
+
+Stage 1 sits in the west edge strip and stage 2 in the east edge strip. The bus crosses the die on Metal5 and Metal3, with repeaters in the logic regions. The ``clk_fabric`` tree runs from its west pin across the macro field to both stages, and balances them to an insertion delay of 0.72 to 0.74 ns at the slow corner (flow_run15). The chip clocks the neighbours' registers against that delay, as under Clocks.
 
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. Its TopMetal1 stripes are its supply pins. The chip feeds them from TopMetal2 straps that run east to west over the block, with a full via array at every crossing of a strap with a stripe of the same net.
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. Its supply pins are its TopMetal1 stripes, each 2.2 um wide and running north to south from y = 14.9 to 1,746.6 um. The 86 ``VDD`` stripes are centered at x = 30.96 + 30.24 x j um and the 86 ``VSS`` stripes at x = 46.08 + 30.24 x j um, for j = 0 to 85. The chip feeds them from TopMetal2 straps that run east to west over the block, with a full via array at every crossing of a strap with a stripe of the same net.
 
-The feed points assumed for IR-drop analysis are those crossings. With the block's lower left corner at the origin and a die height of H um, the straps come in n = max(2, round(H / 200)) pairs at a pitch P = H / n.
+The feed points assumed for IR-drop analysis are those crossings. With the block's lower left corner at the origin and a die height of H um, the straps come in n = max(2, round(H / 200)) pairs at a pitch P = H / n. ``VDD`` straps are centered at y = (k + 1/4) x P and ``VSS`` straps at y = (k + 3/4) x P, for k = 0 to n-1. At the frozen height of 1,761.48 um this gives 9 pairs at a pitch of 195.72 um, ``VDD`` straps at y = 48.93 + 195.72 x k and ``VSS`` straps at y = 146.79 + 195.72 x k, and 774 feed points on each rail.
 
-* ``VDD`` straps are centered at y = (k + 1/4) x P for k = 0 to n-1.
-* ``VSS`` straps are centered at y = (k + 3/4) x P for k = 0 to n-1.
-* A ``VDD`` feed point lies at every crossing of a ``VDD`` strap with a ``VDD`` TopMetal1 stripe, at the stripe's center x as the LEF view gives it. ``VSS`` feed points are placed in the same way.
+The static IR-drop limit is 3% per rail, and the chip's drop and the block's drop add. The block takes 1.0% (12 mV at 1.2 V) from the feed points to any cell or macro supply pin, and the chip takes 2.0% (24 mV) from its supply pads to the feed points. The block's IR-drop analysis uses the feed points above as its only sources. In flow_run15 it gives 0.042% on the worst rail, for 86.9 mW of power on the testbench's workload.
 
-At the starting outline (H = 1,675 um) this gives 8 pairs at a pitch of 209.4 um, with ``VDD`` straps at y = 52.3 + 209.4 x k and ``VSS`` straps at y = 157.0 + 209.4 x k.
+Keep-outs and routing blockages
+-------------------------------
 
-The static IR-drop limit is 3% per rail, and the chip's drop and the block's drop add. The block takes 1.0% (12 mV at 1.2 V) from the feed points to any cell or macro supply pin, and the chip takes 2.0% (24 mV) from its supply pads to the feed points. The block's current enters at a feed point about every 200 um from south to north and at every TopMetal1 stripe from west to east, so its own drop is expected to be the smaller one. The chip's share carries the whole die's current through its pads and straps. The block's IR-drop analysis uses the feed points above as its only sources.
+The LEF view obstructs the whole outline on Metal1 to Metal5 and on TopMetal1, and it has no shape on TopMetal2. The chip's signal wires reach each pin from outside the outline on the pin's own layer. The chip may cross the block on TopMetal2, and may place TopVia2 only where its straps cross the block's supply stripes of the same net. Nothing of the chip may be placed inside the outline, and no keep-out is needed outside it.
+
+Scan
+----
+
+``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]`` are used in shift mode only. With ``scan_en`` high, ``rst_core_n`` high and every clock at 25 MHz, chain k shifts from ``scan_in[k]`` to ``scan_out[k]`` at each active edge of its clock. ``scan_en`` must be low in functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock and edge
+     - Length (flow_run15)
+   * - 0 to 9
+     - ``clk_core``, rising
+     - 1,168 each
+   * - 10
+     - ``clk_core``, rising
+     - 1,169
+   * - 11, 12
+     - ``clk_shadow``, rising
+     - 1,180 each
+   * - 13
+     - ``clk_shadow``, rising
+     - 1,181
+   * - 14
+     - ``clk_shadow``, falling
+     - 6
+   * - 15
+     - ``clk_fabric``, rising
+     - 288
+
+Status of the design
+--------------------
+
+flow_run15 is not signed off. Its whole sign-off run misses setup at the slow corner by 0.792 ns (2,723 of 34,782 endpoints) and hold at the fast corner by 0.210 ns (65 endpoints), and 11 pins break the 1.0 ns slew limit at the slow corner, the worst two on the ``scan_en`` tree. The slow timing model accordingly gives ``clk_core`` a minimum period of 8.73 ns and ``clk_shadow`` one of 8.85 ns. The views below are those of this design, and they are replaced when the final run closes.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from the routed database.
+``make handoff`` writes every view from the routed database after the ECO into ``build/handoff``, with an index that records the commit of the checkout that wrote them and a checksum of each file. Each corner's parasitics and timing model are written in a session of their own, with one corner loaded. The timing models are made from the functional constraints without their driving cells, which would otherwise be counted into every arc. Each view is then read back once in a fresh session of an open tool, as the chip would read it, and a failed read or a missing cell, pin, layer or net fails the target. Each read-back is first seen to fail on a copy of its view with one fault. These reads are not a second sign-off.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Contents
-     - Corners or modes
+     - Made from
+     - Read back
+     - Result (flow_run15)
+   * - routed database (``monywa_cluster.odb``)
+     - flow_run15 after its ECO, copied as the flow wrote it, in the place and route tool's own format
+     - through its DEF
+     -
+   * - DEF
+     - the same layout, as the flow wrote it
+     - in OpenROAD, with the set-up's technology LEF and the cell and SRAM LEF views, against the netlist and the outline
+     - 165,974 instances and 63,075 fill cells, every instance of the netlist present, no message
    * - GDS
-     - the routed block, merged with the SRAM macros' layouts
-     -
+     - the flow's merge of the layout with the kit's cell and SRAM layouts, the file that the sign-off reads
+     - in KLayout, for one top cell of the frozen size, a layout for every cell of the netlist, only the kit's layers, and a label over a pin shape for every port
+     - 336 cells, 59 of them used by the netlist, 36 layers, 465 labels
    * - LEF
-     - outline, pins with their layers, obstructions on Metal1 to Metal5 and TopMetal1, TopMetal1 supply stripes as pins
-     -
-   * - Liberty
-     - port timing and clock insertion delays, each corner written in a session of its own
-     - slow (1.08 V, 125 C), typical (1.20 V, 25 C), fast (1.32 V, -40 C)
+     - the database, abstract with each occupied layer obstructed over the outline
+     - in OpenROAD with the kit's technology LEF, against the pin sides, layers and order above, the obstructions and the supply pins
+     - 463 signal pins and ``VDD``, ``VSS``, as stated
    * - Verilog netlist
-     - the final netlist with the scan chains stitched
-     -
-   * - SPEF
-     - extracted parasitics
-     - slow with maximum RC, typical, fast with minimum RC
-   * - SDC
-     - clocks, port budgets and exceptions, each with its reason
-     - functional and shift
+     - the database, without fill cells, scan chains stitched
+     - linked in OpenSTA with the set-up's cell and SRAM Liberty views
+     - no message
+   * - Liberty, slow, typical and fast
+     - the database with its parasitics and the functional constraints, one corner a session
+     - in OpenSTA, for every port as a pin with its direction, each clock with its insertion delay, setup and hold on every input and a delay from a clock on every output
+     - 463 pins, 3 clocks, 233 inputs checked (``scan_en`` is held low in the functional model), 226 outputs, at each corner
+   * - SPEF, slow, typical and fast
+     - the database, extracted with the kit's nominal rules, every capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast corner as the sign-off's corners are
+     - with the netlist in OpenSTA, for a net without parasitics
+     - every net annotated but 94 outputs that drive nothing
+   * - SDC, functional and shift
+     - the committed constraints of each mode, with the register nearest each clock's mean arrival named in place of the sign-off's helper that finds it
+     - with the netlist and parasitics in OpenSTA, at the slow and fast corners
+     - no message, worst slacks below
 
-The LEF view carries no antenna data for the block's pins, so the chip places an antenna diode next to each block input and next to each gate that a block output drives.
+The timing read-back prints its worst slack beside the flow's own figure, which the flow's timing script gives on the database with the same parasitics and constraints. The two agree within 1 ps on every worst path between registers. In shift mode the worst setup path ends at ``scan_out[14]``, and there the two timers take the reference register's clock arrival with opposite derates. The target fails where the two differ by more than 0.25 ns.
 
-Scan
-----
+.. list-table::
+   :header-rows: 1
 
-``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]`` are used in shift mode only. With ``scan_en`` high, ``rst_core_n`` high and every clock at 25 MHz, chain k shifts from ``scan_in[k]`` to ``scan_out[k]`` at each active edge of its clock. ``scan_en`` must be low in functional mode. The clock and edge of each chain and the chains' lengths are listed in the plan, section Test, and each chain's ports are timed against its own clock.
+   * - Mode, corner
+     - Setup WNS, read back (ns)
+     - Setup WNS, flow (ns)
+     - Hold WNS, read back (ns)
+     - Hold WNS, flow (ns)
+   * - functional, slow
+     - -0.946
+     - -0.947
+     - +0.237
+     - +0.237
+   * - functional, fast
+     - +1.200
+     - +1.200
+     - -0.205
+     - -0.205
+   * - shift, slow
+     - +7.076
+     - +6.999
+     - +0.237
+     - +0.237
+   * - shift, fast
+     - +8.132
+     - +8.099
+     - -0.205
+     - -0.205
+
+The sign-off extracts the layout again with its own extractor and scales that extraction in the same way. It reads -0.792 ns of setup at the slow corner and -0.210 ns of hold at the fast corner, so the hand-off views are 0.15 ns more pessimistic on setup at the slow corner and agree on hold within 5 ps.
+
+Technology set-up
+-----------------
+
+The flow's technology set-up is generated from the installed kit at every build, and it only restricts the kit. ``make handoff`` copies it into ``build/handoff/technology`` with its generator, the stage margins and the correlation record, and an index of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - In ``build`` after a build
+     - In the hand-off
+   * - cells never placed, with the reason above each group
+     - ``flow/platform/cells/dont_use.txt``
+     - ``technology/cells/dont_use.txt``
+   * - scan flops, barred in synthesis and put in by the scan swap
+     - ``flow/platform/cells/scan_only.txt``
+     - ``technology/cells/scan_only.txt``
+   * - delay cells, for hold repair only
+     - ``flow/platform/cells/hold_only.txt``
+     - ``technology/cells/hold_only.txt``
+   * - cells allowed on clock nets
+     - ``flow/platform/cells/clock.txt``
+     - ``technology/cells/clock.txt``
+   * - tie and fill cells
+     - not generated, named in the synthesis script and the flow's settings
+     - named in the index
+   * - layer RC table
+     - ``flow/platform/setRC.tcl``
+     - ``technology/setRC.tcl``
+   * - routing tracks and technology LEF
+     - ``flow/platform/make_tracks.tcl``, ``flow/platform/lef/sg13g2_tech.lef``
+     - ``technology/make_tracks.tcl``, ``technology/sg13g2_tech.lef``
+   * - stage margins
+     - not in ``build``, set in the flow's correlation rules and derived in Stage margins and RC correlation, section Stage margins
+     - ``technology/stage_margins.txt``
+   * - correlation record
+     - ``corr/rc_correlation.log`` and ``corr/stage_*.rpt``
+     - ``technology/rc_correlation.txt``, ``technology/stage_slack.txt``
+
+The DEF names the via rules of the set-up's technology LEF, which the kit's own technology LEF names otherwise, so the DEF must be read with the set-up's file.
+
+Not checked
+-----------
+
+* The SRAMs' insides in DRC and LVS, since the kit gives them as black boxes.
+* The kit's extra DRC rules, left out for a block of this size, and metal density.
+* 7,406 of 52,878 compare points of the RTL-to-netlist check in flow_run15's sign-off, which rest on random cycles rather than a proof, and the scan outputs, compared with ``scan_en`` low only.
+* The cause of the 0.15 ns of setup slack at the slow corner between the hand-off parasitics and the sign-off's own extraction.
+* The duty-cycle tolerance of ``clk_shadow`` and any lag error between ``clk_core`` and ``clk_shadow``, which the constraints do not yet carry.
+* The chip's own shapes next to the block's outline in DRC.
+* The shift-mode timing model, which is not written. The models are of the functional mode.
