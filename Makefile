@@ -57,5 +57,12 @@ own-scan-shift: scan-shift-fails
 	$(PENDING) scan_shift -- $(MAKE) --no-print-directory scan-shift
 
 # whole sign-off from a clean build, the hand-off views and the own checks
-signoff: eco handoff ci-own
-	signoff run $(SIGNOFF_CONFIG) -j 6 --record --out $(BUILD)/signoff.full
+# Once the flow has written the layout, the three run side by side.
+SIGNOFF_JOBS ?= 8
+.PHONY: signoff-run
+
+signoff: eco
+	$(MAKE) --no-print-directory -j 3 --output-sync=target signoff-run handoff ci-own
+
+signoff-run: eco
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff.full
