@@ -68,7 +68,8 @@
       "+test=rollback",
       "+test=rollback_events",
       "+test=secded",
-      "+test=triplicated"
+      "+test=triplicated",
+      "+test=late_upsets"
     ]
   },
   "spec": "doc/plan.rst",

@@ -10,9 +10,11 @@ The bench generates ``clk_core`` with the period given by ``+period_ns`` (8.0 ns
 
 A memory controller model serves the link as the integration notes require. It serves each core's requests in order and answers a read with the memory contents at the edge that took the request. It keeps at most one ``CONFIG_READ`` outstanding, discards partial packets and pending responses when ``rst_core_n`` is low, and can hold ``mem_req_ready`` low at random or for a stretch, insert idle cycles between response beats, and stop a packet between two beats. It checks every request beat against the packet format, the valid and ready rules and the one-read-per-core rule. It also checks that ``mem_req_data`` does not change while ``mem_req_valid`` is low. The interface specification states the hold only while a beat waits, so this check goes beyond it and follows what the design does.
 
-The reference model is an instruction-set model of one core in SystemVerilog (RV32IM, the machine-mode CSRs, traps and interrupts of the interface specification) with a model of the data cache's tags and replacement, and a model of the shared unit's configuration registers, counters and alarms. The model of each core runs in step with the requests that its core sends. Every ``WRITE_WORD`` and every data-side read is compared, in order, with the model's next request. The model takes read data from the responses of the controller, so stale lines and the sharing rules between cores need no separate model. Values that the model cannot know, such as ``mcycle``, are marked unknown and their stores are compared by address and strobes only. Instruction fetches are checked for their address range and kind only. At the end of a run the memory written by the cores is compared with the model's writes, and the alarms sent are compared with the model's alarms.
+The reference model is an instruction-set model of one core in SystemVerilog (RV32IM, the machine-mode CSRs, traps and interrupts of the interface specification) with a model of the data cache's tags and replacement, and a model of the shared unit's configuration registers, counters and alarms. The model of each core runs in step with the requests that its core sends. Every ``WRITE_WORD`` and every data-side read is compared, in order, with the model's next request. The model takes read data from the responses of the controller, so stale lines and the sharing rules between cores need no separate model. Values that the model cannot know, such as ``mcycle``, are marked unknown and their stores are compared by address and strobes only. A register that holds a value read from ``mcycle`` is marked as such, and so is a store of it. Instruction fetches are checked for their address range and kind only. At the end of a run the memory written by the cores is compared with the model's writes, and the alarms sent are compared with the model's alarms.
 
 Test programs are built at run time by an assembler written in SystemVerilog and kept as include files with the test cases. A program talks to the bench through a sync word in uncached memory. A write there asks the bench to raise or lower an interrupt pin, to change ``CACHE_ENABLE``, to arm a planned injection, to mark a point in time or to hold the next read, and a read there waits until the bench releases it.
+
+Runs with injected faults repeat the program of a run without faults and compare the two, request by request: the same requests in the same order with the same contents, each later by the cost of the faults that fired before it. A fault within the 20 cycles before a request may or may not have reached it. A store of a value read from ``mcycle`` must carry, beyond the difference in start time, the cost of the rollbacks before the read, since the interface specification counts every cycle in ``mcycle``. Where the core waits for a response during a rollback, every delay from zero to the cost is accepted.
 
 Runs
 ----
@@ -44,8 +46,11 @@ Each run is one ``+test=NAME`` entry of the bench. The pass-through is driven wi
      - ``rst_core_n`` low in mid-traffic between the header and the data beat of a request (for one edge only), between the beats of a line response and of a ``CONFIG_WRITE``, and for 20 edges. After each reset a response beat presented before edge R+3, or in the cycle after R+2, must move exactly at edge R+3. The programs start again and finish against the model, and the pass-through is checked throughout.
      - reset in the interface specification, review findings 4, 11 and 17
    * - ``rollback``
-     - One fault in the main copy and one in the shadow copy of every protected field, fired while the cores run loops that hit. Every later request must come exactly three cycles later per fault than in the same run without faults, with the same contents, ``mcycle`` must not count the rollbacks, and ``ERROR_COUNT`` must rise by one per fault. Two more passes invert the history data bit, then the history check bit, of every field at the freeze edge of a rollback that a fault in the next field's main copy starts. The restore must correct the word, so each pair costs exactly three cycles and one count and no core stops.
-     - error injection and the cost of a rollback in the interface specification, review findings 6, 7 and 8
+     - One fault in the main copy and one in the shadow copy of every protected field, fired while the cores run loops that hit. Every later request must come exactly three cycles later per fault than in the same run without faults, with the same contents, every ``mcycle`` value stored after a rollback must be three cycles later per rollback, and ``ERROR_COUNT`` must rise by one per fault. Six more passes fire a pair of faults for every field. In the first two, the history data bit and then the history check bit is inverted at the freeze edge of a rollback that a fault in the next field's main copy starts, and the restore corrects the word. In the third, the check bit of the shadow bank is inverted one edge before a fault in the same field's main copy, so the history takes it and the restore corrects it. In the last three, a rollback starts at edge j and a second fault lands at the freeze edge j+1, the restore edge j+2 or the resume edge j+3, in the main copy for one core and in the shadow copy for the other, alternating by field. A pair costs exactly 3, 3, 3, 3, 5 and 6 cycles in these passes and counts 1, 1, 1, 1, 2 and 2 errors, and no core stops.
+     - error injection, the cost of a rollback and of a restarted one, and ``mcycle`` in the interface specification, review findings 6, 7, 8 and 24
+   * - ``late_upsets``
+     - Each core runs 48 passes of five parts, each after a sync read that the bench releases, and the bench times the faults of every pass but the first from that release. The parts are a write of ``mtvec`` followed by a trap through it, a write of ``mscratch`` read back nine instructions later, a division, a load that misses with a store behind it, and a store between two reads of ``mcycle``. A late upset of the shadow copy (copy 13) is fired at each edge around the write of ``mtvec``, in the F/D register during the division, in the X/M and M/W registers while the load waits for its line, and in the request write pointer around two moves. It must cost one rollback of exactly three cycles, or up to three while the core waits, wherever the field holds at the next edge, and nothing at the edge before a write. Each copy of the delayed history enable (copies 11 and 12) is upset at each edge around the write of ``mscratch`` and around the pointer moves, alone or two edges before a fault in the field's main copy whose restore takes the field from its history. The check bits of the shadow bank (copy 10) are upset the same way, three edges before the fault in the main copy. One copy of the triplicated ``mcycle`` is upset at the edges around its two reads. In eleven fields that hold during the division (``mstatus``, ``mie``, ``mtvec``, ``mscratch``, ``mepc``, ``mcause``, ``mtval``, ``minstret``, and the core's two link pointers and reservation count), a fault of the shadow copy and then a history data bit, or of the main copy and then a history check bit, must cost two rollbacks, since the first fault leaves the history word alone and the restore that a third fault starts corrects the one bit. Every pass must send the requests of the run without faults with the same contents, later by the cost of its faults, and ``ERROR_COUNT``, read before each pass, must rise by the pass's rollbacks. Last, short runs invert a history data bit and a history check bit of each of these fields but the request write pointer during the division, and the check bit of the shadow bank of ``mscratch`` at its write and then a history data bit. The fault in the main copy that follows must stop the core with ``ALARM`` cause 2, ``STATUS`` bit 0 and one count, and the core must send nothing after it stopped.
+     - detection and rollback in the plan, ``mcycle`` and error injection in the interface specification, review findings 21, 22 and 24
    * - ``rollback_events``
      - One fault, in the main or the shadow copy, at a line read request, during the wait for a line, at each beat of the line response, at the header and the data beat of a write, during a divide, during a long wait on a response and at each beat of a word response. Against the same run without a fault, the cost must be at most three cycles while the core waits and exactly three otherwise.
      - the cost of a rollback, review findings 3 and 8
@@ -53,7 +58,7 @@ Each run is one ``+test=NAME`` entry of the bench. The pass-through is driven wi
      - The register file (an error read and corrected once, one overwritten, index 0, then every register of both cores, where x31 is overwritten before it is read), a data cache word and tag, an instruction cache word and tag, each fetched again after it was corrected, an instruction cache tag fault armed before ``FENCE.I`` (it lands in the first entry of the invalidation, both ways of set 0, and two misses in that set count it once), a history data bit alone, a history data bit or check bit followed by a rollback, and a double history error that stops core 0 and sends ``ALARM`` cause 2. ``ERROR_COUNT`` is read after each part and ``STATUS`` at the end, and core 0 must send nothing after it stopped.
      - errors, alarms and injection in the interface specification, review finding 6
    * - ``triplicated``
-     - One fault in each copy of every triplicated register of each core (copy 9) and of the shared unit (copy 10), the reset registers included, while both cores run with misses. The timing and contents of every request must equal those of the run without faults, and the counters, status and cache enables must be unchanged.
+     - One fault in each copy of every triplicated register of each core (copy 9, ``mcycle`` included) and of the shared unit (copy 14), the reset registers included, while both cores run with misses. The timing and contents of every request must equal those of the run without faults, the stored ``mcycle`` values among them, and the counters, status and cache enables must be unchanged.
      - triplicated registers, cases 1 to 3 of the second review
 
 How to run
@@ -73,9 +78,9 @@ The sign-off run of the lock, design, bench, coverage and mutant checks on this 
 What is not checked
 -------------------
 
-The 1.2 ns phase of ``clk_shadow`` is not simulated, because the RTL has no delays. Faults in the window after the error sample point are not injected. The folding of the word address into the data check bits and of the set index into the tag parity cannot be reached from the ports, so it is not checked. Instruction fetches are checked for their address range only, and the replacement in the instruction cache is not modelled. The time from an interrupt pin to ``mip`` is bounded loosely rather than checked to the edge. ``minstret`` is compared exactly only until the first exception, and ``mtval`` after ``ECALL`` and ``EBREAK`` is not compared. Scan shift is not exercised by this bench.
+The 1.2 ns phase of ``clk_shadow`` is not simulated, because the RTL has no delays. An upset of a shadow copy after the error sample point is injected (copy 13), but an upset of a main copy there is not, since it passes unseen by design. Two inverted bits in the history word of the request write pointer are not injected. The shared unit reads that history, and the interface specification does not say what the link carries once the core has stopped on it. The folding of the word address into the data check bits and of the set index into the tag parity cannot be reached from the ports, so it is not checked. Instruction fetches are checked for their address range only, and the replacement in the instruction cache is not modelled. The time from an interrupt pin to ``mip`` is bounded loosely rather than checked to the edge. ``minstret`` is compared exactly only until the first exception, and ``mtval`` after ``ECALL`` and ``EBREAK`` is not compared. Scan shift is not exercised by this bench.
 
-The history passes of ``rollback`` need two faults at consecutive edges, so the second ``INJECT`` data beat moves at the edge before the first fault fires. The interface specification does not say what a write of ``INJECT`` does to a fault that is still armed, and the bench expects both faults to fire at their own edges.
+The pair passes of ``rollback`` and ``late_upsets`` need two faults a few edges apart, so the second ``INJECT`` data beat moves as early as the edge before the first fault fires. The interface specification says that a write of ``INJECT`` replaces a fault that has not fired yet. At that edge the first fault has already left its delay counter for the shared unit's fire register, and the bench expects both faults to fire at their own edges.
 
 Some faults cannot be seen at the ports, so no test of this bench reaches them:
 

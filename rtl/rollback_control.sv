@@ -114,6 +114,12 @@ module rollback_control
   assign error_event = freeze;
   assign core_stopped = stopped;
 
+  // history closed from the sample to the resume edge
+  history_closed_in_sequence: assert property (
+    @(posedge clk_shadow) disable iff (!rst_core_n)
+    (error_sample || freeze || resume) |-> !history_enable
+  );
+
   // correction events
   // Corrections are counted from the history copy of their field, which never
   // repeats a value, and two in one cycle are sent in two cycles. The flag is

@@ -18,6 +18,7 @@ package core_model_pkg;
     logic [31:0] data;
     logic [3:0] strobes;
     logic [3:0] known_bytes;
+    bit cycle_value;
     logic [31:0] pc;
   } request_t;
 
@@ -43,6 +44,7 @@ package core_model_pkg;
     // architectural state
     logic [31:0] x[32];
     bit known[32];
+    bit cycle_valued[32];
     logic [31:0] pc;
     bit status_mie;
     bit status_mpie;
@@ -92,6 +94,7 @@ package core_model_pkg;
       foreach (x[register]) begin
         x[register] = 0;
         known[register] = (register == 0);
+        cycle_valued[register] = 0;
       end
       pc = BOOT_BASE;
       status_mie = 0;
@@ -137,6 +140,7 @@ package core_model_pkg;
       if (rd != 0) begin
         x[rd] = value;
         known[rd] = value_known;
+        cycle_valued[rd] = 0;
       end
     endfunction
 
@@ -290,6 +294,7 @@ package core_model_pkg;
       request.data = 0;
       request.strobes = 0;
       request.known_bytes = 0;
+      request.cycle_value = 0;
       if (cached(address)) begin
         int way;
         check_poison(address);
@@ -341,6 +346,7 @@ package core_model_pkg;
       request.data = data;
       request.strobes = strobes;
       request.known_bytes = known[rs2] ? strobes : 4'b0000;
+      request.cycle_value = cycle_valued[rs2] && funct3 == 3'b010;
       if (cached(address)) begin
         int way;
         check_poison(address);
@@ -452,6 +458,8 @@ package core_model_pkg;
         endcase
       end
       write_register(rd, old_value, old_known);
+      if (rd != 0 && (address == CSR_MCYCLE || address == CSR_CYCLE))
+        cycle_valued[rd] = 1;
       retire(pc + 4);
 
       // a write of the count takes the place of the writing instruction's own increment

@@ -6,10 +6,28 @@ package injection_pkg;
   // mscratch: no instruction writes it while a core waits on a read, so its history word stays put
   localparam int HOLDING_FIELD = 17;
 
-  // triplicated registers of a core (copy 9)
-  localparam int NUM_CORE_TRIPLES = 13;
+  // fields that the directed runs upset
+  localparam int FIELD_FETCH_DECODE = 1;
+  localparam int FIELD_DECODE_EXECUTE = 4;
+  localparam int FIELD_EXECUTE_MEMORY = 5;
+  localparam int FIELD_MEMORY_WRITEBACK = 8;
+  localparam int FIELD_MTVEC = 16;
+  localparam int FIELD_MSCRATCH = 17;
+  localparam int FIELD_LINK_WRITE_POINTER = 31;
 
-  // triplicated registers of the shared unit (copy 10): the common ones through core 0 only, and each core's own
+  // fields that hold while a core divides: mstatus, mie, mtvec, mscratch, mepc, mcause, mtval, minstret and
+  // the core's link pointers and reservation count
+  localparam int HELD_FIELDS[11] = '{14, 15, 16, 17, 18, 19, 20, 22, 31, 32, 33};
+
+  // the same without the request write pointer, whose history the shared unit reads: with two inverted bits
+  // it decodes to a pointer that no request reached
+  localparam int STOP_FIELDS[10] = '{14, 15, 16, 17, 18, 19, 20, 22, 32, 33};
+
+  // triplicated registers of a core (copy 9)
+  localparam int NUM_CORE_TRIPLES = 14;
+  localparam int TRIPLE_MCYCLE = 13;
+
+  // triplicated registers of the shared unit (copy 14): the common ones through core 0 only, and each core's own
   localparam int SHARED_COMMON_FIRST = 0;
   localparam int SHARED_COMMON_LAST = 20;
   localparam int SHARED_CORE_FIRST = 32;

@@ -30,7 +30,11 @@ package link_pkg;
   localparam int COPY_ICACHE_TAG = 7;
   localparam int COPY_DCACHE_TAG = 8;
   localparam int COPY_CORE_TRIPLE = 9;
-  localparam int COPY_SHARED_TRIPLE = 10;
+  localparam int COPY_SHADOW_CHECK = 10;
+  localparam int COPY_HISTORY_ENABLE_0 = 11;
+  localparam int COPY_HISTORY_ENABLE_1 = 12;
+  localparam int COPY_SHADOW_LATE = 13;
+  localparam int COPY_SHARED_TRIPLE = 14;
 
   // address map of the test programs
   localparam logic [31:0] BOOT_BASE = 32'h0000_0000;

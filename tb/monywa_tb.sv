@@ -21,11 +21,15 @@ module monywa_tb;
     bit arms_dcache_tag;
   } injection_plan_t;
 
+  // cost: the cycles by which the fault delays every later request of its core; a fault that may find
+  // nothing to upset costs its cost or nothing
   typedef struct {
     longint fire;
     int core;
     int copy;
     int field;
+    int cost;
+    bit may_cost_nothing;
   } scheduled_injection_t;
 
   // ports
@@ -110,6 +114,9 @@ module monywa_tb;
   injection_plan_t plans[int][$];
   longint marks[int][int];
   longint stop_cycle[NUM_CORES];
+
+  // stores of a value read from mcycle, by the cycle of their header
+  bit cycle_stores[NUM_CORES][longint];
 
   // records of a baseline run
   packet_t baseline_requests[int][$];
@@ -383,6 +390,8 @@ module monywa_tb;
           end
           if (expected.opcode == OP_WRITE_WORD) begin
             expect_write(expected, observed);
+            if (expected.cycle_value)
+              cycle_stores[core][observed.header_cycle] = 1;
             continue;
           end
           found = 0;
@@ -569,6 +578,7 @@ module monywa_tb;
       sync_value[core] = 0;
       model_may_stop[core] = 0;
       stop_cycle[core] = -1;
+      cycle_stores[core].delete();
     end
     pulse_reset(4);
   endtask
@@ -746,14 +756,53 @@ module monywa_tb;
     end
   endtask
 
-  // timed comparison with a run without faults: the delay of every request, in order, against the faults
-  // that fired before it; a fault within the last 20 cycles may or may not have reached it yet
-  function automatic void compare_timing(int core, scheduled_injection_t faults[$], bit may_overlap_wait,
-                                         longint after_cycle, int expected_total);
+  // the delays that a list of faults can add, each its cost, or its cost or nothing
+  function automatic void add_cost(ref bit sums[int], input int cost, input bit may_add_nothing);
+    bit next[int];
+    foreach (sums[sum]) begin
+      if (may_add_nothing)
+        next[sum] = 1;
+      next[sum + cost] = 1;
+    end
+    sums = next;
+  endfunction
+
+  function automatic int largest(bit sums[int]);
+    int most;
+    most = 0;
+    foreach (sums[sum])
+      if (sum > most)
+        most = sum;
+    return most;
+  endfunction
+
+  function automatic string sum_list(bit sums[int]);
+    string text;
+    text = "";
+    foreach (sums[sum])
+      text = {text, (text == "") ? "" : " ", $sformatf("%0d", sum)};
+    return text;
+  endfunction
+
+  // timed comparison with a run without faults: the delay of every request, in order, against the costs of
+  // the faults that fired before it; a fault within the last 20 cycles may or may not have reached it yet.
+  // A store of a value read from mcycle carries the delay of the read, which counts every cycle, those of
+  // a rollback too. Returns the delay of the last request.
+  function automatic longint compare_timing(int core, scheduled_injection_t faults[$], bit may_overlap_wait,
+                                            longint expected_total);
+    scheduled_injection_t own[$];
+    bit settled[int];
+    int next_fault;
     int count;
     longint delay;
     longint last_delay;
     longint start_shift;
+    foreach (faults[index])
+      if (faults[index].core == core)
+        own.push_back(faults[index]);
+    own.sort(fault) with (fault.fire);
+    settled[0] = 1;
+    next_fault = 0;
     start_shift = (anchor[core] - anchor[0]) - (baseline_anchor[core] - baseline_anchor[0]);
     count = controller.request_log[core].size();
     if (count != baseline_requests[core].size())
@@ -765,48 +814,49 @@ module monywa_tb;
       packet_t base;
       longint seen_at;
       longint base_at;
-      int earlier;
-      int maybe;
+      bit possible[int];
       seen = controller.request_log[core][index];
       base = baseline_requests[core][index];
-      // mcycle values move with a later start of the core, and with nothing else
-      if (seen.opcode != base.opcode || seen.address != base.address
-          || (seen.data.size() > 0 && seen.data[0] != base.data[0]
-              && longint'(seen.data[0][31:0]) - longint'(base.data[0][31:0]) != start_shift)) begin
-        error($sformatf("core %0d request %0d is %s %h %h, without the faults %s %h %h", core, index,
-                        opcode_name(seen.opcode), seen.address, (seen.data.size() > 0) ? seen.data[0] : 64'b0,
-                        opcode_name(base.opcode), base.address, (base.data.size() > 0) ? base.data[0] : 64'b0));
-        return;
+      if (seen.opcode != base.opcode || seen.address != base.address) begin
+        error($sformatf("core %0d request %0d is %s %h, without the faults %s %h", core, index,
+                        opcode_name(seen.opcode), seen.address, opcode_name(base.opcode), base.address));
+        return last_delay;
       end
+      while (next_fault < own.size() && own[next_fault].fire <= seen.header_cycle - 20) begin
+        add_cost(settled, own[next_fault].cost, own[next_fault].may_cost_nothing);
+        next_fault++;
+      end
+      possible = settled;
+      for (int later = next_fault; later < own.size() && own[later].fire <= seen.header_cycle; later++)
+        add_cost(possible, own[later].cost, 1);
       seen_at = seen.header_cycle - ((seen.header_cycle >= anchor[core]) ? anchor[core] : anchor[0]);
       base_at = base.header_cycle - ((base.header_cycle >= baseline_anchor[core]) ? baseline_anchor[core]
                                                                                  : baseline_anchor[0]);
       delay = seen_at - base_at;
-      earlier = 0;
-      maybe = 0;
-      foreach (faults[fault])
-        if (faults[fault].core == core) begin
-          if (faults[fault].fire <= seen.header_cycle - 20)
-            earlier++;
-          else if (faults[fault].fire <= seen.header_cycle)
-            maybe++;
-        end
-      if (may_overlap_wait) begin
-        if (delay < 0 || delay > 3 * (earlier + maybe) || (earlier == 0 && maybe == 0 && delay != 0))
-          error($sformatf("core %0d request %0d (%s %h) comes %0d cycles late after %0d faults", core, index,
-                          opcode_name(seen.opcode), seen.address, delay, earlier + maybe));
+      if (may_overlap_wait ? (delay < 0 || delay > largest(possible)) : !possible.exists(int'(delay)))
+        error($sformatf("core %0d request %0d (%s %h) comes %0d cycles late, where the faults before it allow %s%s",
+                        core, index, opcode_name(seen.opcode), seen.address, delay,
+                        may_overlap_wait ? "0 to " : "", may_overlap_wait ? $sformatf("%0d", largest(possible))
+                                                                           : sum_list(possible)));
+      if (seen.data.size() > 0 && cycle_stores[core].exists(seen.header_cycle)) begin
+        longint shift;
+        shift = longint'($signed(seen.data[0][31:0] - base.data[0][31:0])) - start_shift;
+        if (shift < 0 || shift > delay || (!may_overlap_wait && !possible.exists(int'(shift))))
+          error($sformatf("core %0d request %0d stores mcycle %0d cycles after the run without the faults, where the request comes %0d cycles late",
+                          core, index, shift, delay));
       end
-      else if (delay % 3 != 0 || delay < 3 * earlier || delay > 3 * (earlier + maybe)) begin
-        error($sformatf("core %0d request %0d (%s %h) comes %0d cycles late after %0d faults (%0d more within 20 cycles)",
-                        core, index, opcode_name(seen.opcode), seen.address, delay, earlier, maybe));
+      else if (seen.data.size() > 0 && seen.data[0] != base.data[0]) begin
+        error($sformatf("core %0d request %0d is %s %h with data %h, without the faults %h", core, index,
+                        opcode_name(seen.opcode), seen.address, seen.data[0], base.data[0]));
       end
       if (delay < last_delay)
         error($sformatf("core %0d request %0d comes %0d cycles late, the one earlier %0d", core, index, delay,
                         last_delay));
       last_delay = delay;
     end
-    if (expected_total >= 0 && last_delay != 3 * expected_total && !may_overlap_wait)
-      error($sformatf("core %0d ends %0d cycles late after %0d rollbacks", core, last_delay, expected_total));
+    if (expected_total >= 0 && last_delay != expected_total && !may_overlap_wait)
+      error($sformatf("core %0d ends %0d cycles late, expected %0d", core, last_delay, expected_total));
+    return last_delay;
   endfunction
 
   task automatic save_baseline();
@@ -870,6 +920,7 @@ module monywa_tb;
       "rollback_events": run_rollback_events();
       "secded": run_secded();
       "triplicated": run_triplicated();
+      "late_upsets": run_late_upsets();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     $display("test %s ends at cycle %0d", test_name, now());

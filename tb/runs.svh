@@ -428,6 +428,18 @@ task automatic run_reset();
   end
 endtask
 
+function automatic scheduled_injection_t make_fault(int core, int copy, int field, longint fire, int cost,
+                                                    bit may_cost_nothing = 0);
+  scheduled_injection_t fault;
+  fault.core = core;
+  fault.copy = copy;
+  fault.field = field;
+  fault.fire = fire;
+  fault.cost = cost;
+  fault.may_cost_nothing = may_cost_nothing;
+  return fault;
+endfunction
+
 // the schedule of faults for one core, in its own time, starting after its first mark
 function automatic void rollback_schedule(int core, longint base_first, longint base_last, longint run_anchor,
                                           int count, int first_index, ref scheduled_injection_t faults[$]);
@@ -437,10 +449,8 @@ function automatic void rollback_schedule(int core, longint base_first, longint 
     base_at = base_first + 40 + index * ROLLBACK_SPACING;
     if (base_at > base_last - 40)
       error($sformatf("core %0d: fault %0d falls after the end of its loop", core, index));
-    fault.core = core;
-    fault.fire = run_anchor + base_at + 3 * index;
-    fault.field = (first_index + index) / 2;
-    fault.copy = (first_index + index) % 2;
+    fault = make_fault(core, (first_index + index) % 2, (first_index + index) / 2, run_anchor + base_at + 3 * index,
+                       3);
     faults.push_back(fault);
     controller.config_write(core, REG_INJECT, inject_value(fault.copy, fault.field, 4), fault.fire - 7);
   end
@@ -473,15 +483,44 @@ task automatic release_core_one();
   controller.release_sync(1, 0, sync_release_delay);
 endtask
 
-// a fault in the main and in the shadow copy of every protected field, each exactly three cycles
+// one pass of fault pairs over the fields: the first fault of a pair at edge F, the second at F + gap
+typedef struct {
+  string name;
+  int first_copy;
+  int first_field_step;
+  int first_cost;
+  int second_copies[2];
+  int second_gap;
+  int second_cost;
+  int rollbacks;
+} pair_pass_t;
+
+function automatic pair_pass_t pair_pass(string name, int first_copy, int first_field_step, int first_cost,
+                                         int second_even, int second_odd, int second_gap, int second_cost,
+                                         int rollbacks);
+  pair_pass_t pass;
+  pass.name = name;
+  pass.first_copy = first_copy;
+  pass.first_field_step = first_field_step;
+  pass.first_cost = first_cost;
+  pass.second_copies = '{second_even, second_odd};
+  pass.second_gap = second_gap;
+  pass.second_cost = second_cost;
+  pass.rollbacks = rollbacks;
+  return pass;
+endfunction
+
+// a fault in the main and in the shadow copy of every protected field, each exactly three cycles; then the
+// passes of fault pairs, one pair a field
 task automatic run_rollback();
   program_builder builders[NUM_CORES];
   scheduled_injection_t faults[$];
   longint first_mark[NUM_CORES];
   longint last_mark[NUM_CORES];
+  pair_pass_t passes[$];
   int iterations;
   iterations = (2 * NUM_FIELDS * (ROLLBACK_SPACING + 3) + 300) / 45 + 2;
-  watchdog_cycles = 60000;
+  watchdog_cycles = 150000;
   new_builders(builders);
   for (int core = 0; core < NUM_CORES; core++)
     program_rollback(builders[core], core, iterations);
@@ -508,6 +547,7 @@ task automatic run_rollback();
     $display("core %0d: loop from cycle %0d to %0d without faults", core, first_mark[core], last_mark[core]);
   end
 
+  // every mcycle value that the loop stores after a rollback is three cycles later per rollback
   start_run(builders);
   sync_hold[1] = 1;
   rollback_schedule(0, first_mark[0], last_mark[0], anchor[0], 2 * NUM_FIELDS, 0, faults);
@@ -517,59 +557,87 @@ task automatic run_rollback();
   check_end();
   check_schedule(faults, 4);
   for (int core = 0; core < NUM_CORES; core++) begin
-    compare_timing(core, faults, 0, 0, 2 * NUM_FIELDS);
+    void'(compare_timing(core, faults, 0, 3 * 2 * NUM_FIELDS));
     shared.error_count[core] = 16'(2 * NUM_FIELDS);
     config_check(core, REG_ERROR_COUNT, "after one fault in each copy of each field");
     config_check(core, REG_STATUS);
   end
 
-  // the history copy of every field, its data bit in one run and its check bit in the next, inverted at the
-  // freeze edge of a rollback that a fault in the next field's main copy starts; the restore corrects the word
-  for (int copy = COPY_HISTORY_DATA; copy <= COPY_HISTORY_CHECK; copy++) begin
-    scheduled_injection_t history_faults[$];
-    faults.delete();
+  // the history copy of every field, its data bit in one pass and its check bit in the next, inverted at
+  // the freeze edge of a rollback that a fault in the next field's main copy starts; the restore corrects
+  // the word
+  passes.push_back(pair_pass("history data bits at the freeze edge", COPY_MAIN, 1, 3, COPY_HISTORY_DATA,
+                             COPY_HISTORY_DATA, 1, 0, 1));
+  passes.push_back(pair_pass("history check bits at the freeze edge", COPY_MAIN, 1, 3, COPY_HISTORY_CHECK,
+                             COPY_HISTORY_CHECK, 1, 0, 1));
+
+  // the check bits of the shadow bank, inverted after a write; the history takes them at the next edge,
+  // where a fault in the main copy of the same field starts a rollback whose restore corrects the word
+  passes.push_back(pair_pass("shadow check bits before a restore", COPY_SHADOW_CHECK, 0, 0, COPY_MAIN, COPY_MAIN,
+                             1, 3, 1));
+
+  // a second fault at the freeze edge j+1, the restore edge j+2 and the resume edge j+3 of a rollback that
+  // a fault in the next field's main copy starts at edge j. At j+1 it meets a copy that the restore
+  // overwrites and comparators that are masked, so it costs nothing. At j+2 the restored state mismatches
+  // and the sequence restarts from the same history with a freeze at j+3 (five cycles in all). At j+3 it
+  // starts a rollback of its own (six cycles in all).
+  passes.push_back(pair_pass("a second fault at the freeze edge", COPY_MAIN, 1, 3, COPY_MAIN, COPY_SHADOW, 1, 0,
+                             1));
+  passes.push_back(pair_pass("a second fault at the restore edge", COPY_MAIN, 1, 3, COPY_SHADOW, COPY_MAIN, 2, 2,
+                             2));
+  passes.push_back(pair_pass("a second fault at the resume edge", COPY_MAIN, 1, 3, COPY_MAIN, COPY_SHADOW, 3, 3,
+                             2));
+
+  foreach (passes[pass_index]) begin
+    scheduled_injection_t firsts[$];
+    scheduled_injection_t seconds[$];
+    scheduled_injection_t all[$];
     start_run(builders);
     sync_hold[1] = 1;
-    history_schedule(0, first_mark[0], last_mark[0], anchor[0], copy, faults, history_faults);
+    pair_schedule(0, first_mark[0], last_mark[0], anchor[0], passes[pass_index], 0, firsts, seconds);
     release_core_one();
-    history_schedule(1, first_mark[1], last_mark[1], anchor[1], copy, faults, history_faults);
+    pair_schedule(1, first_mark[1], last_mark[1], anchor[1], passes[pass_index], 1, firsts, seconds);
     wait_done(20000);
     check_end();
-    check_schedule(faults, 4);
-    check_schedule(history_faults, 0);
+    check_schedule(firsts, 4);
+    check_schedule(seconds, 0);
+    all = firsts;
+    foreach (seconds[index])
+      all.push_back(seconds[index]);
     for (int core = 0; core < NUM_CORES; core++) begin
-      compare_timing(core, faults, 0, 0, NUM_FIELDS);
-      shared.error_count[core] = 16'(NUM_FIELDS);
-      config_check(core, REG_ERROR_COUNT, $sformatf("after history faults of copy %0d at freeze edges", copy));
-      config_check(core, REG_STATUS, $sformatf("after history faults of copy %0d at freeze edges", copy));
+      void'(compare_timing(core, all, 0,
+                           NUM_FIELDS * (passes[pass_index].first_cost + passes[pass_index].second_cost)));
+      shared.error_count[core] = 16'(NUM_FIELDS * passes[pass_index].rollbacks);
+      config_check(core, REG_ERROR_COUNT, $sformatf("after %s", passes[pass_index].name));
+      config_check(core, REG_STATUS, $sformatf("after %s", passes[pass_index].name));
     end
   end
 endtask
 
-// for each field, a fault in the main copy of the next field and, one edge later at the freeze edge, a fault
-// in the history copy of the field; the second INJECT moves the edge before the first fault fires
-function automatic void history_schedule(int core, longint base_first, longint base_last, longint run_anchor,
-                                         int copy, ref scheduled_injection_t faults[$],
-                                         ref scheduled_injection_t history_faults[$]);
+// one pair of faults a field: the first in field index + first_field_step at edge F, the second in field
+// index at F + gap. The first INJECT has a delay of 4 and the second none; the second data beat moves at
+// the edge before F at the earliest, so that it cannot replace the first before that fires.
+function automatic void pair_schedule(int core, longint base_first, longint base_last, longint run_anchor,
+                                      pair_pass_t pass, int copy_phase, ref scheduled_injection_t firsts[$],
+                                      ref scheduled_injection_t seconds[$]);
+  longint spent;
+  spent = 0;
   for (int index = 0; index < NUM_FIELDS; index++) begin
-    scheduled_injection_t fault;
-    scheduled_injection_t history_fault;
+    scheduled_injection_t first;
+    scheduled_injection_t second;
     longint base_at;
     base_at = base_first + 40 + index * ROLLBACK_SPACING;
     if (base_at > base_last - 40)
       error($sformatf("core %0d: fault pair %0d falls after the end of its loop", core, index));
-    fault.core = core;
-    fault.fire = run_anchor + base_at + 3 * index;
-    fault.field = (index + 1) % NUM_FIELDS;
-    fault.copy = COPY_MAIN;
-    history_fault = fault;
-    history_fault.fire = fault.fire + 1;
-    history_fault.field = index;
-    history_fault.copy = copy;
-    faults.push_back(fault);
-    history_faults.push_back(history_fault);
-    controller.config_write(core, REG_INJECT, inject_value(fault.copy, fault.field, 4), fault.fire - 7);
-    controller.config_write(core, REG_INJECT, inject_value(copy, index, 0), fault.fire - 2);
+    first = make_fault(core, pass.first_copy, (index + pass.first_field_step) % NUM_FIELDS,
+                       run_anchor + base_at + spent, pass.first_cost);
+    second = make_fault(core, pass.second_copies[(index + copy_phase) % 2], index, first.fire + pass.second_gap,
+                        pass.second_cost);
+    spent += pass.first_cost + pass.second_cost;
+    firsts.push_back(first);
+    seconds.push_back(second);
+    controller.config_write(core, REG_INJECT, inject_value(first.copy, first.field, 4), first.fire - 7);
+    controller.config_write(core, REG_INJECT, inject_value(second.copy, second.field, 0), second.fire - 3);
   end
 endfunction
 
@@ -680,18 +748,15 @@ task automatic run_rollback_events();
       delay = int'(events[event_index] - slot - 3);
       start_run(builders);
       sync_hold[1] = 1;
-      fault.core = 0;
-      fault.copy = copy;
-      fault.field = field;
-      fault.fire = anchor[0] + events[event_index];
+      fault = make_fault(0, copy, field, anchor[0] + events[event_index], 3);
       faults.push_back(fault);
       controller.config_write(0, REG_INJECT, inject_value(copy, field, delay), anchor[0] + slot);
       release_core_one();
       wait_done(5000);
       check_end();
       check_schedule(faults, delay);
-      compare_timing(0, faults, waiting[event_index], 0, 1);
-      compare_timing(1, no_faults, 0, 0, 0);
+      void'(compare_timing(0, faults, waiting[event_index], 3));
+      void'(compare_timing(1, no_faults, 0, 0));
       shared.error_count[0] = 1;
       config_check(0, REG_ERROR_COUNT, $sformatf("after a fault in field %0d copy %0d during %s", field, copy,
                                                  names[event_index]));
@@ -836,11 +901,7 @@ task automatic run_triplicated();
   for (int core = 0; core < NUM_CORES; core++) begin
     for (int register_index = 0; register_index < NUM_CORE_TRIPLES; register_index++)
       for (int copy_index = 0; copy_index < 3; copy_index++) begin
-        scheduled_injection_t fault;
-        fault.core = core;
-        fault.copy = COPY_CORE_TRIPLE;
-        fault.field = triple_field(register_index, copy_index);
-        order.push_back(fault);
+        order.push_back(make_fault(core, COPY_CORE_TRIPLE, triple_field(register_index, copy_index), 0, 0));
       end
     for (int register_index = 0; register_index <= SHARED_CORE_LAST; register_index++) begin
       if (register_index > SHARED_COMMON_LAST && register_index < SHARED_CORE_FIRST)
@@ -848,11 +909,7 @@ task automatic run_triplicated();
       if (register_index <= SHARED_COMMON_LAST && core != 0)
         continue;
       for (int copy_index = 0; copy_index < 3; copy_index++) begin
-        scheduled_injection_t fault;
-        fault.core = core;
-        fault.copy = COPY_SHARED_TRIPLE;
-        fault.field = triple_field(register_index, copy_index);
-        order.push_back(fault);
+        order.push_back(make_fault(core, COPY_SHARED_TRIPLE, triple_field(register_index, copy_index), 0, 0));
       end
     end
     next_free[core] = 150;
@@ -892,9 +949,505 @@ task automatic run_triplicated();
   if (faults[faults.size() - 1].fire > controller.request_log[0][controller.request_log[0].size() - 1].header_cycle)
     error("the faults outlast the program; make the program longer");
   for (int core = 0; core < NUM_CORES; core++) begin
-    compare_timing(core, no_faults, 0, 0, 0);
+    void'(compare_timing(core, no_faults, 0, 0));
     config_check(core, REG_ERROR_COUNT, "after faults in triplicated registers");
     config_check(core, REG_STATUS, "after faults in triplicated registers");
     config_check(core, REG_CACHE_ENABLE, "after faults in triplicated registers");
   end
+endtask
+
+// one sweep of late_upsets: a fault at each edge from first_offset to last_offset, counted from a mark of the
+// run without faults, optionally a fault of middle_copy in the same field middle_gap edges later, and
+// optionally a fault in its main copy restore_gap edges later, whose rollback restores the field from its
+// history
+typedef struct {
+  string name;
+  int mark;
+  int first_offset;
+  int last_offset;
+  int copy;
+  int field;
+  bit rotate_triple_copy;
+  int cost;
+  bit may_cost_nothing;
+  int restore_gap;
+  int middle_copy;
+  int middle_gap;
+  bit during_wait;
+  int misses_allowed;
+} sweep_t;
+
+typedef struct {
+  int sweep;
+  int offset;
+} sweep_point_t;
+
+function automatic sweep_t new_sweep(string name, int mark, int first_offset, int last_offset, int copy, int field,
+                                     int cost, bit may_cost_nothing, int restore_gap, bit during_wait,
+                                     int misses_allowed);
+  sweep_t sweep;
+  sweep.name = name;
+  sweep.mark = mark;
+  sweep.first_offset = first_offset;
+  sweep.last_offset = last_offset;
+  sweep.copy = copy;
+  sweep.field = field;
+  sweep.rotate_triple_copy = 0;
+  sweep.cost = cost;
+  sweep.may_cost_nothing = may_cost_nothing;
+  sweep.restore_gap = restore_gap;
+  sweep.middle_copy = COPY_MAIN;
+  sweep.middle_gap = 0;
+  sweep.during_wait = during_wait;
+  sweep.misses_allowed = misses_allowed;
+  return sweep;
+endfunction
+
+localparam int UPSET_RELEASE_DELAY = 8;
+localparam int UPSET_MOST_PASSES = 64;
+
+// each pass of a core starts when the bench releases its sync read; the run without faults (run 1) gives the
+// marks and the response beats of every pass from that release
+longint pass_start[2][NUM_CORES][UPSET_MOST_PASSES];
+longint pass_marks[NUM_CORES][UPSET_MOST_PASSES][int];
+longint pass_beats[NUM_CORES][UPSET_MOST_PASSES][$];
+longint pass_taken[$];
+longint pass_expected_beats[$];
+scheduled_injection_t pass_faults[NUM_CORES][UPSET_MOST_PASSES][$];
+sweep_point_t pass_points[NUM_CORES][UPSET_MOST_PASSES];
+bit pass_has_point[NUM_CORES][UPSET_MOST_PASSES];
+int pass_counts[NUM_CORES][UPSET_MOST_PASSES + 1];
+sweep_t upset_sweeps[$];
+
+// a cycle at which an INJECT header meets no response beat of the run without faults; a beat after a fault
+// may come up to three cycles later
+function automatic bit pass_quiet(int core, int pass, longint start, longint slot, longint fire);
+  foreach (pass_beats[core][pass][index]) begin
+    longint at;
+    at = start + pass_beats[core][pass][index];
+    if (slot >= at - 2 && slot <= at + 1 + ((at > fire) ? 3 : 0))
+      return 0;
+  end
+  foreach (pass_taken[index])
+    if (slot >= pass_taken[index] - 1 && slot <= pass_taken[index] + 1)
+      return 0;
+  return 1;
+endfunction
+
+function automatic void pass_inject(int core, int pass, longint start, int copy, int field, longint fire,
+                                   longint earliest, longint latest, longint after);
+  for (longint slot = latest; slot >= earliest; slot--)
+    if (pass_quiet(core, pass, start, slot, after)) begin
+      controller.config_write(core, REG_INJECT, inject_value(copy, field, int'(fire - slot - 3)), slot);
+      pass_taken.push_back(slot);
+      pass_expected_beats.push_back(slot + 1);
+      return;
+    end
+  error($sformatf("no quiet cycle for the INJECT of copy %0d field %0d of core %0d firing at %0d", copy, field,
+                  core, fire));
+endfunction
+
+// the faults of one point, timed from the release of the pass's sync read at edge start. The first INJECT
+// moves before the read's response; the second takes effect at the first's firing edge at the earliest, so
+// that it cannot replace the first.
+function automatic void pass_schedule(int core, int pass, longint start);
+  sweep_t sweep;
+  sweep_point_t point;
+  longint fire;
+  int field;
+  point = pass_points[core][pass];
+  sweep = upset_sweeps[point.sweep];
+  field = sweep.rotate_triple_copy ? triple_field(sweep.field, (point.offset - sweep.first_offset) % 3) : sweep.field;
+  fire = start + pass_marks[core][pass][sweep.mark] + point.offset;
+  if (!pass_marks[core][pass].exists(sweep.mark))
+    error($sformatf("core %0d has no mark %0d in pass %0d", core, sweep.mark, pass));
+  pass_faults[core][pass].push_back(make_fault(core, sweep.copy, field, fire, sweep.cost, sweep.may_cost_nothing));
+  controller.config_write(core, REG_INJECT, inject_value(sweep.copy, field, int'(fire - start - 4)), start + 1);
+  pass_taken.push_back(start + 1);
+  pass_expected_beats.push_back(start + 2);
+  if (sweep.middle_gap > 0) begin
+    longint middle;
+    middle = fire + sweep.middle_gap;
+    pass_faults[core][pass].push_back(make_fault(core, sweep.middle_copy, sweep.field, middle, 0));
+    pass_inject(core, pass, start, sweep.middle_copy, sweep.field, middle, fire - 2, middle - 3, fire);
+  end
+  if (sweep.restore_gap > 0) begin
+    longint restore;
+    restore = fire + sweep.restore_gap;
+    pass_faults[core][pass].push_back(make_fault(core, COPY_MAIN, sweep.field, restore, 3));
+    pass_inject(core, pass, start, COPY_MAIN, sweep.field, restore, fire + sweep.middle_gap - 2, restore - 3, fire);
+  end
+endfunction
+
+function automatic void check_inject_beats();
+  foreach (pass_expected_beats[index]) begin
+    bit found;
+    found = 0;
+    foreach (controller.response_log[beat])
+      if (controller.response_log[beat].opcode == OP_CONFIG_WRITE && controller.response_log[beat].beat == 1
+          && controller.response_log[beat].cycle == pass_expected_beats[index])
+        found = 1;
+    if (!found)
+      error($sformatf("an INJECT data beat did not move at cycle %0d", pass_expected_beats[index]));
+  end
+endfunction
+
+// the passes of one core: at each sync read the bench reads ERROR_COUNT, writes the INJECT of the pass's
+// point, and releases the read
+task automatic run_passes(int core, int passes, int run);
+  for (int pass = 0; pass < passes; pass++) begin
+    logic [31:0] value;
+    bit replied;
+    longint start;
+    while (!controller.sync_waiting(core))
+      tick();
+    config_read_value(core, REG_ERROR_COUNT, value, replied);
+    pass_counts[core][pass] = replied ? int'(value[15:0]) : -1;
+    start = now();
+    pass_start[run][core][pass] = start;
+    if (run == 0 && pass_has_point[core][pass])
+      pass_schedule(core, pass, start);
+    controller.release_sync(core, 0, UPSET_RELEASE_DELAY);
+  end
+  while (!model_halted[core])
+    tick();
+  tick(20);
+  begin
+    logic [31:0] value;
+    bit replied;
+    config_read_value(core, REG_ERROR_COUNT, value, replied);
+    pass_counts[core][passes] = replied ? int'(value[15:0]) : -1;
+  end
+endtask
+
+// requests of a pass, from its release to the next
+function automatic void pass_requests(packet_t log[$], longint start, longint finish, ref packet_t requests[$]);
+  requests.delete();
+  foreach (log[index])
+    if (log[index].header_cycle > start && log[index].header_cycle <= finish)
+      requests.push_back(log[index]);
+endfunction
+
+// one pass against the run without faults, in time from each run's release of the pass; returns the delay
+// of its last request
+function automatic longint compare_pass(int core, int pass, int passes, bit may_overlap_wait);
+  packet_t seen_requests[$];
+  packet_t base_requests[$];
+  scheduled_injection_t own[$];
+  longint start;
+  longint base_start;
+  longint delay;
+  longint last_delay;
+  start = pass_start[0][core][pass];
+  base_start = pass_start[1][core][pass];
+  pass_requests(controller.request_log[core], start,
+                (pass + 1 < passes) ? pass_start[0][core][pass + 1] : now(), seen_requests);
+  pass_requests(baseline_requests[core], base_start,
+                (pass + 1 < passes) ? pass_start[1][core][pass + 1] : 64'h7FFF_FFFF_FFFF_FFFF, base_requests);
+  if (seen_requests.size() != base_requests.size())
+    error($sformatf("core %0d sends %0d requests in pass %0d, %0d without the faults", core, seen_requests.size(),
+                    pass, base_requests.size()));
+  own = pass_faults[core][pass];
+  last_delay = 0;
+  for (int index = 0; index < seen_requests.size() && index < base_requests.size(); index++) begin
+    packet_t seen;
+    packet_t base;
+    bit possible[int];
+    seen = seen_requests[index];
+    base = base_requests[index];
+    if (seen.opcode != base.opcode || seen.address != base.address) begin
+      error($sformatf("core %0d pass %0d request %0d is %s %h, without the faults %s %h", core, pass, index,
+                      opcode_name(seen.opcode), seen.address, opcode_name(base.opcode), base.address));
+      return last_delay;
+    end
+    possible[0] = 1;
+    foreach (own[fault])
+      if (own[fault].fire <= seen.header_cycle)
+        add_cost(possible, own[fault].cost, own[fault].may_cost_nothing || own[fault].fire > seen.header_cycle - 20);
+    delay = (seen.header_cycle - start) - (base.header_cycle - base_start);
+    if (may_overlap_wait ? (delay < 0 || delay > largest(possible)) : !possible.exists(int'(delay)))
+      error($sformatf("core %0d pass %0d request %0d (%s %h) comes %0d cycles late, where its faults allow %s", core,
+                      pass, index, opcode_name(seen.opcode), seen.address, delay, sum_list(possible)));
+    if (seen.data.size() > 0 && cycle_stores[core].exists(seen.header_cycle)) begin
+      longint shift;
+      shift = longint'($signed(seen.data[0][31:0] - base.data[0][31:0]));
+      if (seen.data[0][31:0] - UPSET_CYCLE_BASE > 32'd1000)
+        error($sformatf("core %0d pass %0d request %0d stores mcycle %h, which the pass set to %h before", core, pass,
+                        index, seen.data[0][31:0], UPSET_CYCLE_BASE));
+      if (shift < 0 || shift > delay || (!may_overlap_wait && !possible.exists(int'(shift))))
+        error($sformatf("core %0d pass %0d request %0d stores mcycle %0d cycles after the run without the faults, where the request comes %0d cycles late",
+                        core, pass, index, shift, delay));
+    end
+    else if (seen.data.size() > 0 && seen.data[0] != base.data[0]) begin
+      error($sformatf("core %0d pass %0d request %0d is %s %h with data %h, without the faults %h", core, pass, index,
+                      opcode_name(seen.opcode), seen.address, seen.data[0], base.data[0]));
+    end
+    if (delay < last_delay)
+      error($sformatf("core %0d pass %0d request %0d comes %0d cycles late, the one earlier %0d", core, pass, index,
+                      delay, last_delay));
+    last_delay = delay;
+  end
+  return last_delay;
+endfunction
+
+// the fields that stay put after a write, upset where the upset is seen one cycle late or where the history
+// copy would miss the write; a pass of each core holds one point, the points taken by the cores in turn
+task automatic run_late_upsets();
+  program_builder builders[NUM_CORES];
+  sweep_point_t points[$];
+  int rolled[$];
+  int counted[$];
+  int passes;
+  watchdog_cycles = 100000;
+
+  // a late upset of a held field's shadow copy is seen at the next edge and rolls back once, exactly three
+  // cycles, or up to three while the core waits for a line; the restore corrects the history word, whose check
+  // bits came from before the upset. The only edges at which it rolls nothing back are those before a write,
+  // whose next edge overwrites the upset. Edges are counted from the mark of the part, which moves on the link
+  // four edges after the edge that writes mtvec or mscratch, and three and one edges after the two pointer
+  // moves before it; the sweeps were placed from the rollbacks that each edge caused.
+  upset_sweeps.delete();
+  upset_sweeps.push_back(new_sweep("mtvec around its write, before the trap", MARK_TRAP, -7, 0, COPY_SHADOW_LATE,
+                                   FIELD_MTVEC, 3, 1, 0, 0, 1));
+  upset_sweeps.push_back(new_sweep("F/D register during a division", MARK_DIVIDE, 10, 13, COPY_SHADOW_LATE,
+                                   FIELD_FETCH_DECODE, 3, 1, 0, 0, 0));
+  upset_sweeps.push_back(new_sweep("M/W register during a load miss", MARK_MISS, 8, 12, COPY_SHADOW_LATE,
+                                   FIELD_MEMORY_WRITEBACK, 3, 1, 0, 1, 0));
+  upset_sweeps.push_back(new_sweep("X/M register during a load miss", MARK_MISS, 11, 14, COPY_SHADOW_LATE,
+                                   FIELD_EXECUTE_MEMORY, 3, 1, 0, 1, 0));
+  upset_sweeps.push_back(new_sweep("link request write pointer around two moves", MARK_STORE, -4, 1,
+                                   COPY_SHADOW_LATE, FIELD_LINK_WRITE_POINTER, 3, 1, 0, 0, 2));
+
+  // one copy of the delayed history enable upset around a write, then a fault in the main copy whose rollback
+  // restores the field from its history: the other copy keeps the history up to date, so the restored mscratch
+  // is the value just written and the restored pointer neither repeats nor loses a request. Alone, the upset
+  // costs nothing and never keeps the shared unit from a request.
+  for (int copy = COPY_HISTORY_ENABLE_0; copy <= COPY_HISTORY_ENABLE_1; copy++) begin
+    upset_sweeps.push_back(new_sweep($sformatf("history enable copy %0d of mscratch around its write, then a restore",
+                                               copy - COPY_HISTORY_ENABLE_0),
+                                     MARK_SCRATCH, -6, -1, copy, FIELD_MSCRATCH, 0, 0, 2, 0, 0));
+    upset_sweeps.push_back(new_sweep($sformatf("history enable copy %0d of the request write pointer, then a restore",
+                                               copy - COPY_HISTORY_ENABLE_0),
+                                     MARK_STORE, -4, 1, copy, FIELD_LINK_WRITE_POINTER, 0, 0, 2, 0, 0));
+    upset_sweeps.push_back(new_sweep($sformatf("history enable copy %0d of the request write pointer alone",
+                                               copy - COPY_HISTORY_ENABLE_0),
+                                     MARK_STORE, -4, -1, copy, FIELD_LINK_WRITE_POINTER, 0, 0, 0, 0, 0));
+  end
+
+  // the shadow bank's check bits upset around a write reach the history; the restore corrects the word
+  upset_sweeps.push_back(new_sweep("shadow check bits of mscratch around its write, then a restore", MARK_SCRATCH,
+                                   -6, -1, COPY_SHADOW_CHECK, FIELD_MSCRATCH, 0, 0, 3, 0, 0));
+
+  // a fault of the main or the shadow copy of a held field leaves its history word alone: a history bit of
+  // the other kind inverted after it is still corrected by the restore that a third fault starts. Each core
+  // takes both kinds in each field; every field here is written again in every pass, so an inverted history
+  // bit does not outlast its pass.
+  foreach (HELD_FIELDS[index])
+    for (int order = 0; order < 4; order++) begin
+      bit shadow_first;
+      shadow_first = (order == 0 || order == 3);
+      upset_sweeps.push_back(new_sweep($sformatf("%s copy of field %0d, then a history %s bit",
+                                                 shadow_first ? "shadow" : "main", HELD_FIELDS[index],
+                                                 shadow_first ? "data" : "check"),
+                                       MARK_DIVIDE, 10, 10, shadow_first ? COPY_SHADOW : COPY_MAIN, HELD_FIELDS[index],
+                                       3, 0, 10, 0, 0));
+      upset_sweeps[upset_sweeps.size() - 1].middle_copy = shadow_first ? COPY_HISTORY_DATA : COPY_HISTORY_CHECK;
+      upset_sweeps[upset_sweeps.size() - 1].middle_gap = 8;
+    end
+
+  // one copy of the triplicated mcycle upset at the edges around its two reads changes no value read
+  upset_sweeps.push_back(new_sweep("one copy of mcycle around its first read", MARK_STORE, -7, -5, COPY_CORE_TRIPLE,
+                                   TRIPLE_MCYCLE, 0, 0, 0, 0, 0));
+  upset_sweeps[upset_sweeps.size() - 1].rotate_triple_copy = 1;
+  upset_sweeps.push_back(new_sweep("one copy of mcycle around its second read", MARK_STORE, 4, 6, COPY_CORE_TRIPLE,
+                                   TRIPLE_MCYCLE, 0, 0, 0, 0, 0));
+  upset_sweeps[upset_sweeps.size() - 1].rotate_triple_copy = 1;
+
+  foreach (upset_sweeps[sweep]) begin
+    rolled.push_back(0);
+    counted.push_back(0);
+    for (int offset = upset_sweeps[sweep].first_offset; offset <= upset_sweeps[sweep].last_offset; offset++) begin
+      sweep_point_t point;
+      point.sweep = sweep;
+      point.offset = offset;
+      points.push_back(point);
+    end
+  end
+  passes = (points.size() + NUM_CORES - 1) / NUM_CORES + 1;
+  if (passes > UPSET_MOST_PASSES)
+    error($sformatf("%0d passes, at most %0d", passes, UPSET_MOST_PASSES));
+  for (int core = 0; core < NUM_CORES; core++)
+    for (int pass = 0; pass < passes; pass++) begin
+      int index;
+      pass_faults[core][pass].delete();
+      index = (pass - 1) * NUM_CORES + core;
+      pass_has_point[core][pass] = pass > 0 && index < points.size();
+      if (pass_has_point[core][pass])
+        pass_points[core][pass] = points[index];
+    end
+
+  new_builders(builders);
+  for (int core = 0; core < NUM_CORES; core++)
+    program_upsets(builders[core], core, passes);
+  server_on = 1;
+
+  // the run without faults: marks and response beats of each pass from its release
+  for (int run = 1; run >= 0; run--) begin
+    pass_taken.delete();
+    pass_expected_beats.delete();
+    start_run(builders);
+    for (int core = 0; core < NUM_CORES; core++)
+      sync_hold[core] = 1;
+    for (int core = 0; core < NUM_CORES; core++)
+      run_passes(core, passes, run);
+    wait_done(5000);
+    check_end();
+    if (run == 1) begin
+      save_baseline();
+      for (int core = 0; core < NUM_CORES; core++) begin
+        for (int pass = 0; pass < passes; pass++) begin
+          pass_beats[core][pass].delete();
+          foreach (controller.response_log[index]) begin
+            beat_record_t record;
+            record = controller.response_log[index];
+            if (record.core == core && record.opcode == OP_READ_DATA && record.cycle > pass_start[1][core][pass]
+                && (pass + 1 == passes || record.cycle <= pass_start[1][core][pass + 1]))
+              pass_beats[core][pass].push_back(record.cycle - pass_start[1][core][pass]);
+          end
+        end
+        foreach (controller.request_log[core][index]) begin
+          packet_t packet;
+          packet = controller.request_log[core][index];
+          if (packet.opcode == OP_WRITE_WORD && packet.address == sync_address(core, SYNC_COMMAND)
+              && int'(packet.data[0][31:16]) == COMMAND_MARK)
+            for (int pass = 0; pass < passes; pass++)
+              if (packet.header_cycle > pass_start[1][core][pass]
+                  && (pass + 1 == passes || packet.header_cycle <= pass_start[1][core][pass + 1]))
+                pass_marks[core][pass][int'(packet.data[0][15:0])] = packet.header_cycle - pass_start[1][core][pass];
+        end
+        for (int mark = MARK_TRAP; mark <= MARK_STORE; mark++)
+          $display("core %0d: mark %0d %0d cycles after the release of pass 1", core, mark, pass_marks[core][1][mark]);
+      end
+    end
+  end
+
+  check_inject_beats();
+
+  for (int core = 0; core < NUM_CORES; core++)
+    for (int pass = 0; pass < passes; pass++) begin
+      sweep_t sweep;
+      longint delay;
+      int rollbacks;
+      int fixed;
+      bit wait_overlap;
+      wait_overlap = pass_has_point[core][pass] && upset_sweeps[pass_points[core][pass].sweep].during_wait;
+      delay = compare_pass(core, pass, passes, wait_overlap);
+      rollbacks = pass_counts[core][pass + 1] - pass_counts[core][pass];
+      if (!pass_has_point[core][pass]) begin
+        if (rollbacks != 0)
+          error($sformatf("core %0d counts %0d errors in pass %0d, which has no fault", core, rollbacks, pass));
+        continue;
+      end
+      sweep = upset_sweeps[pass_points[core][pass].sweep];
+      fixed = ((sweep.restore_gap > 0) ? 1 : 0) + ((sweep.cost > 0 && !sweep.may_cost_nothing) ? 1 : 0);
+      if (sweep.may_cost_nothing ? (rollbacks < fixed || rollbacks > fixed + 1) : rollbacks != fixed)
+        error($sformatf("core %0d counts %0d errors after %s at edge %0d", core, rollbacks, sweep.name,
+                        pass_points[core][pass].offset));
+      else if (!sweep.during_wait && delay != 3 * rollbacks)
+        error($sformatf("core %0d pass %0d ends %0d cycles late after %0d rollbacks, %s at edge %0d", core, pass,
+                        delay, rollbacks, sweep.name, pass_points[core][pass].offset));
+      $display("%s, edge %0d: %0d rollbacks, %0d cycles", sweep.name, pass_points[core][pass].offset, rollbacks, delay);
+      if (rollbacks > fixed)
+        rolled[pass_points[core][pass].sweep]++;
+      counted[pass_points[core][pass].sweep]++;
+    end
+
+  foreach (upset_sweeps[sweep]) begin
+    int misses;
+    if (upset_sweeps[sweep].may_cost_nothing)
+      $display("%s: %0d points, %0d of them with a rollback", upset_sweeps[sweep].name, counted[sweep], rolled[sweep]);
+    else
+      $display("%s: %0d points", upset_sweeps[sweep].name, counted[sweep]);
+    misses = counted[sweep] - rolled[sweep];
+    if (upset_sweeps[sweep].may_cost_nothing && misses > upset_sweeps[sweep].misses_allowed)
+      error($sformatf("%s: %0d points roll nothing back, at most %0d may", upset_sweeps[sweep].name, misses,
+                      upset_sweeps[sweep].misses_allowed));
+  end
+  for (int core = 0; core < NUM_CORES; core++)
+    shared.error_count[core] = 16'(pass_counts[core][passes]);
+
+  // two inverted bits in the history word of a field that holds stop the core when a rollback restores it,
+  // and the shared unit reports it; one core stops in each run, then the other
+  for (int first = 0; first < $size(STOP_FIELDS) + 1; first += NUM_CORES) begin
+    pass_expected_beats.delete();
+    start_run(builders);
+    for (int core = 0; core < NUM_CORES; core++)
+      sync_hold[core] = 1;
+    for (int core = 0; core < NUM_CORES; core++)
+      stop_in_pass(core, first + core, builders);
+    wait_done(5000);
+    check_end();
+    check_inject_beats();
+    for (int core = 0; core < NUM_CORES; core++) begin
+      foreach (controller.request_log[core][index])
+        if (stop_cycle[core] >= 0 && controller.request_log[core][index].header_cycle > stop_cycle[core] + 8)
+          error($sformatf("core %0d sends %s %h after it stopped", core,
+                          opcode_name(controller.request_log[core][index].opcode),
+                          controller.request_log[core][index].address));
+      config_check(core, REG_STATUS, "after two inverted bits in a history word");
+      config_check(core, REG_ERROR_COUNT, "after two inverted bits in a history word");
+    end
+  end
+endtask
+
+// the second pass of a stop run: a history data bit and then a history check bit of a held field inverted
+// during the division, and a fault in its main copy; the last point inverts the shadow bank's check bit of
+// mscratch at its write, which the history takes, and then the history data bit
+task automatic stop_in_pass(int core, int point, program_builder builders[NUM_CORES]);
+  logic [31:0] value;
+  bit replied;
+  longint start;
+  longint fire;
+  int field;
+  int mark;
+  int offset;
+  int copies[3];
+  if (point > $size(STOP_FIELDS)) begin
+    model_may_stop[core] = 1;
+    return;
+  end
+  while (!controller.sync_waiting(core))
+    tick();
+  controller.release_sync(core, 0, UPSET_RELEASE_DELAY);
+  while (!controller.sync_waiting(core))
+    tick();
+  config_read_value(core, REG_ERROR_COUNT, value, replied);
+  start = now();
+  pass_taken.delete();
+  if (point < $size(STOP_FIELDS)) begin
+    field = STOP_FIELDS[point];
+    mark = MARK_DIVIDE;
+    offset = 12;
+    copies = '{COPY_HISTORY_DATA, COPY_HISTORY_CHECK, COPY_MAIN};
+  end
+  else begin
+    field = FIELD_MSCRATCH;
+    mark = MARK_SCRATCH;
+    offset = -4;
+    copies = '{COPY_SHADOW_CHECK, COPY_HISTORY_DATA, COPY_MAIN};
+  end
+  fire = start + pass_marks[core][1][mark] + offset;
+  controller.config_write(core, REG_INJECT, inject_value(copies[0], field, int'(fire - start - 4)), start + 1);
+  pass_taken.push_back(start + 1);
+  pass_expected_beats.push_back(start + 2);
+  pass_inject(core, 1, start, copies[1], field, fire + 2, fire - 1, fire - 1, fire);
+  pass_inject(core, 1, start, copies[2], field, fire + 4, fire + 1, fire + 1, fire);
+  model_may_stop[core] = 1;
+  stop_cycle[core] = fire + 4;
+  shared.error_count[core] = value[15:0];
+  shared.count_errors(core, 1);
+  shared.core_stops(core);
+  controller.release_sync(core, 0, UPSET_RELEASE_DELAY);
+  while (now() < fire + 80)
+    tick();
 endtask

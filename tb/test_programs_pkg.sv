@@ -12,5 +12,6 @@ package test_programs_pkg;
   `include "interrupts.svh"
   `include "errors.svh"
   `include "traffic.svh"
+  `include "upsets.svh"
 
 endpackage
