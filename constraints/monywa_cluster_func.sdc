@@ -9,25 +9,33 @@ create_clock -name clk_shadow -period 8.0 -waveform {1.2 5.2} [get_ports clk_sha
 set_clock_uncertainty -setup 0.24 [get_clocks clk_shadow]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_shadow]
 
-# A shadow copy of stage_register (shadow_low, shadow_high) shares its main
-# copy's D input, and its bank's clock gate (shadow_gate) the main bank's
-# enable; the shadow reset copies of reset_control (shadow_copy0 to 2) sample
-# the reset pin as the core reset copies do. Each takes at the shadow edge
-# 1.2 ns after the next core edge what its main copy takes at that core edge,
-# so data launched by clk_core is captured 9.2 ns later. The hold check stays
-# on the shadow edge 1.2 ns after launch, which is the real requirement. The
-# error sample on the falling edge keeps its single cycle of 5.2 ns.
-set shadow_copies [get_cells -hierarchical {*.shadow_low* *.upper_bits.shadow_high* *.upper_bits.shadow_gate.latch_gate u_reset_control.shadow_copy*}]
-set_multicycle_path -setup 2 -from [get_clocks clk_core] -to $shadow_copies
+# The chip holds clk_shadow to a 50% duty cycle within 1% at the pins, so its
+# falling edge, which clocks the error sample, may come 80 ps early or late.
+# Every path that the falling edge launches or captures carries that on top
+# of the 3% setup uncertainty. Their hold checks fall half a cycle from the
+# launching edge, so they keep 50 ps.
+set core_clocks [get_clocks {clk_core clk_shadow}]
+set_clock_uncertainty -setup 0.32 -from $core_clocks -fall_to [get_clocks clk_shadow]
+set_clock_uncertainty -setup 0.32 -fall_from [get_clocks clk_shadow] -to $core_clocks
+set_clock_uncertainty -hold 0.05 -from $core_clocks -fall_to [get_clocks clk_shadow]
+set_clock_uncertainty -hold 0.05 -fall_from [get_clocks clk_shadow] -to $core_clocks
 
-# A history copy (history_low, history_high and their check bits check_low,
-# check_high) reaches a shadow copy only through the restore input, and the
-# restore selects it only while the history copy is not clocked: it changes no
-# bit while the freeze flag selects it, as the assertion
-# history_stable_while_selected of stage_register states and every testbench
-# run checks. Its hold check into the shadow copies is therefore false.
-set history_copies [get_cells -hierarchical {*.history_low* *.upper_bits.history_high* *.check_low* *.check_high*}]
-set_false_path -hold -from $history_copies -to $shadow_copies
+# The shadow bank of stage_register (shadow_low, shadow_high and the check
+# bits shadow_check_low, shadow_check_high, with its clock gate shadow_gate)
+# shares its main bank's D input and enable. The history bank (history_low,
+# history_check_low and the gates history_gate with their copies) and the
+# delayed history enable (delayed_enable0, delayed_enable1) take their
+# clk_core terms, the bank enable and the freeze, resume and stopped flags, as
+# the shadow bank does, and so does the late injection flag
+# shadow_late_hidden. The shadow reset copies of reset_control (shadow_copy0
+# to 2) sample the reset pin as the core reset copies do. Each takes at the
+# shadow edge 1.2 ns after the next core edge what its main copy takes at that
+# core edge, so data launched by clk_core is captured 9.2 ns later. The hold
+# check stays on the shadow edge 1.2 ns after launch, which is the real
+# requirement. The error sample on the falling edge keeps its single cycle of
+# 5.2 ns.
+set shadow_copies [get_cells -hierarchical {*.shadow_low* *.shadow_high* *.shadow_check_low* *.shadow_check_high* *.shadow_gate.latch_gate *.history_low* *.history_check_low* *.history_gate.latch_gate* *.delayed_enable* *.shadow_late_hidden* u_reset_control.shadow_copy*}]
+set_multicycle_path -setup 2 -from [get_clocks clk_core] -to $shadow_copies
 
 # clk_fabric
 # The packet I/O block's own clock, asynchronous to the core clocks. It
@@ -85,13 +93,13 @@ set_output_delay {*}$fabric_clock -min 0.0 $fabric_outputs
 # scan chains, south
 # The chains are idle here, but the kit's scan flops time their scan input
 # whatever the scan enable, so each chain's ports keep a budget of half the
-# cycle on the chain's own clock edge (chains 0 to 10 on clk_core, 11 to 13 on
+# cycle on the chain's own clock edge (chains 0 to 6 on clk_core, 7 to 13 on
 # clk_shadow, 14 on the falling edge of clk_shadow, which clocks the error
 # sample registers, and 15 on clk_fabric). Chain 14's budget counts from the
 # falling edge, since a budget from the rising edge would leave its first and
 # last register no time at all.
-set core_chains { 0 1 2 3 4 5 6 7 8 9 10 }
-set shadow_chains { 11 12 13 }
+set core_chains { 0 1 2 3 4 5 6 }
+set shadow_chains { 7 8 9 10 11 12 13 }
 set shadow_fall_chains { 14 }
 set fabric_chains { 15 }
 set shadow_fall_clock [concat $shadow_clock -clock_fall]

@@ -9,22 +9,27 @@ create_clock -name clk_shadow -period 40.0 -waveform {1.2 21.2} [get_ports clk_s
 set_clock_uncertainty -setup 1.20 [get_clocks clk_shadow]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_shadow]
 
+# The tester holds clk_shadow to a 50% duty cycle within 1%, as the chip does
+# in the functional mode, so its falling edge may move by 0.4 ns at 25 MHz.
+# Every path that the falling edge launches or captures carries that on top
+# of the 3% setup uncertainty, and its hold check keeps 50 ps.
+set core_clocks [get_clocks {clk_core clk_shadow}]
+set_clock_uncertainty -setup 1.60 -from $core_clocks -fall_to [get_clocks clk_shadow]
+set_clock_uncertainty -setup 1.60 -fall_from [get_clocks clk_shadow] -to $core_clocks
+set_clock_uncertainty -hold 0.05 -from $core_clocks -fall_to [get_clocks clk_shadow]
+set_clock_uncertainty -hold 0.05 -fall_from [get_clocks clk_shadow] -to $core_clocks
+
 # The kit's scan flops check their D input whatever the scan enable, so the
-# functional paths into the shadow copies (shadow_low, shadow_high, the shadow
-# reset copies shadow_copy0 to 2) and their banks' clock gates (shadow_gate)
-# are timed in shift too. They take the functional relation: a shadow copy
+# functional paths into the shadow bank (shadow_low, shadow_high,
+# shadow_check_low, shadow_check_high and its gate shadow_gate), the history
+# bank (history_low, history_check_low and the gates history_gate), the
+# delayed history enable (delayed_enable0, delayed_enable1), the late
+# injection flag shadow_late_hidden and the shadow reset copies shadow_copy0
+# to 2 are timed in shift too. They take the functional relation: each
 # captures 41.2 ns after the core edge that launched its data, and its hold
 # check stays on the shadow edge 1.2 ns after launch.
-set shadow_copies [get_cells -hierarchical {*.shadow_low* *.upper_bits.shadow_high* *.upper_bits.shadow_gate.latch_gate u_reset_control.shadow_copy*}]
+set shadow_copies [get_cells -hierarchical {*.shadow_low* *.shadow_high* *.shadow_check_low* *.shadow_check_high* *.shadow_gate.latch_gate *.history_low* *.history_check_low* *.history_gate.latch_gate* *.delayed_enable* *.shadow_late_hidden* u_reset_control.shadow_copy*}]
 set_multicycle_path -setup 2 -from [get_clocks clk_core] -to $shadow_copies
-
-# A history copy (history_low, history_high, check_low, check_high) reaches a
-# shadow copy only through the restore input, which selects it only while the
-# history copy is not clocked (the assertion history_stable_while_selected of
-# stage_register, checked in every testbench run). Its hold check into the
-# shadow copies is false in shift as well.
-set history_copies [get_cells -hierarchical {*.history_low* *.upper_bits.history_high* *.check_low* *.check_high*}]
-set_false_path -hold -from $history_copies -to $shadow_copies
 
 # clk_fabric
 # Its chain holds only the pass-through registers, and no path joins it to
@@ -44,8 +49,8 @@ set_case_analysis 1 [get_ports rst_core_n]
 
 # drivers, loads and slew
 # The kit allows 2.5 ns of slew, and 1.0 ns is kept as in the functional mode.
-set core_chains { 0 1 2 3 4 5 6 7 8 9 10 }
-set shadow_chains { 11 12 13 14 }
+set core_chains { 0 1 2 3 4 5 6 }
+set shadow_chains { 7 8 9 10 11 12 13 14 }
 set fabric_chains { 15 }
 set clock_inputs [get_ports {clk_core clk_shadow clk_fabric}]
 set scan_inputs [get_ports {scan_in[*]}]
@@ -66,7 +71,7 @@ set shadow_clock [at_mean_arrival clk_shadow]
 set fabric_clock [at_mean_arrival clk_fabric]
 
 # scan chains, south
-# Chains 0 to 10 run on clk_core, 11 to 14 on clk_shadow (14 on its falling
+# Chains 0 to 6 run on clk_core, 7 to 14 on clk_shadow (14 on its falling
 # edge) and 15 on clk_fabric, and each chain's ports are timed on its clock.
 foreach { clock chains } [list $core_clock $core_chains $shadow_clock $shadow_chains $fabric_clock $fabric_chains] {
   set inputs [get_ports [lmap chain $chains { string cat scan_in\[ $chain \] }]]

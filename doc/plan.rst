@@ -459,7 +459,7 @@ Every register is a scan flop, shadow and history copies included. There are 16 
 
 The lengths follow from about 8,600 ``clk_core``, 9,000 ``clk_shadow`` and 288 ``clk_fabric`` registers, and the stitched netlist gives the final ones. Because the history copies are on ``clk_shadow``, the two rising edges have about as many registers each and take seven chains each. One load of the longest chain takes about 51 us at 25 MHz. The stitch stops on a netlist whose register counts would shorten the longest chain by more than a tenth under another split, since the constraints and the shift simulation name each chain's clock. No chain ends on the first stage of a synchronizer.
 
-``scan_en`` reaches every scan enable pin through a buffer of drive 16 at its pin and a tree that the stitch builds by location, at most eight pins and 600 um a net. Timing repair leaves nets under case analysis alone, so the stitch also sizes the tree, with its slews read at the slow corner and kept under 0.45 ns, which leaves room for routing under the specification's 1.0 ns. A shift simulation through every chain and a four-state simulation from reset, in which no control output is unknown, are the project's own checks.
+``scan_en`` reaches every scan enable pin through a buffer of drive 16 at its pin and a tree built by location, at most eight pins and 600 um a net. The stitch builds it after global placement, and the clock tree stage builds it again on the final places of its loads, since the tree builder moves clock gates. Timing repair leaves nets under case analysis alone, so the tree is also sized as it is built, with its slews read at the slow corner and kept under 0.45 ns, which leaves room for routing under the specification's 1.0 ns. A shift simulation through every chain and a four-state simulation from reset, in which no control output is unknown, are the project's own checks.
 
 Floorplan
 ---------

@@ -87,5 +87,45 @@ unset_dont_use [get_lib_cells $hold_only]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40
 set_dont_use [get_lib_cells $hold_only]
 source $::env(PROJECT_DIR)/flow/shadow_hold.tcl
+
+# weak drivers on long nets
+# Repair leaves buffers of drive 1 and 2, and hold repair delay cells, on nets
+# that routing makes long, and the estimates here foretell their slew poorly:
+# a delay cell with 0.90 ns here had 1.06 ns at the sign-off's slow corner
+# (flow_run15), and on that netlist with this flow a hold buffer of drive 1
+# went from 0.62 to 1.10 ns and a setup repair buffer from 0.44 to 1.05 ns
+# over 840 um of routed wire. Each such cell with more than 0.4 ns here gets
+# drive 4: a buffer on a path with setup room, and every delay cell, keeps
+# its delay and gets a buffer of drive 4 beside it that drives the net;
+# another buffer is resized.
+estimate_parasitics -placement
+set weak_limit 0.4
+set weak_buffered 0
+set weak_resized 0
+set weak_cells [concat [get_cells -filter "ref_name == sg13g2_buf_1"] [get_cells -filter "ref_name == sg13g2_buf_2"] \
+  [get_cells -filter "ref_name =~ sg13g2_dlygate*"]]
+foreach cell $weak_cells {
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  if { [get_property $output slew_max] <= $weak_limit } {
+    continue
+  }
+  set inst [sta::sta_to_db_inst $cell]
+  set setup [get_property $output slack_max]
+  if { [string match sg13g2_dlygate* [get_property $cell ref_name]] || ([string is double -strict $setup] && $setup > 0.3) } {
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $output] \
+      -location [list [expr { double($x) / [$block getDbUnitsPerMicron] }] [expr { double($y) / [$block getDbUnitsPerMicron] }]] \
+      -buffer_name weak_driver -net_name weak_driver
+    incr weak_buffered
+  } else {
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+    incr weak_resized
+  }
+}
+puts "weak drivers on long nets: $weak_buffered given a buffer, $weak_resized resized"
+
+# scan enable tree on the final places
+source $::env(PROJECT_DIR)/flow/scan_enable.tcl
+puts $tree_summary
 detailed_placement
 check_placement -verbose

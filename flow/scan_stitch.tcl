@@ -4,22 +4,23 @@ set micron [$block getDbUnitsPerMicron]
 
 # chain plan
 # Each chain shifts on one clock and one edge. The error sample registers take
-# the falling edge of clk_shadow and have a chain of their own.
+# the falling edge of clk_shadow and have a chain of their own, and so does
+# the pass-through. The history copies are on clk_shadow, so the two rising
+# edges have about as many registers each and share the other 14 chains
+# evenly.
 set plan {
-  {clk_core rising} {0 1 2 3 4 5 6 7 8 9 10}
-  {clk_shadow rising} {11 12 13}
+  {clk_core rising} {0 1 2 3 4 5 6}
+  {clk_shadow rising} {7 8 9 10 11 12 13}
   {clk_shadow falling} {14}
   {clk_fabric rising} {15}
 }
+set shared_domains { {clk_core rising} {clk_shadow rising} }
 set chain_count 16
 set asynchronous_groups {
   {clk_core clk_shadow}
   {clk_fabric}
 }
-set scan_enable_buffer sg13g2_buf_4
-set scan_enable_inverter sg13g2_inv_4
 set scan_out_buffer sg13g2_buf_2
-set tree_fanout 8
 
 proc driver { net } {
   foreach term [$net getITerms] {
@@ -118,6 +119,36 @@ dict for { domain registers } $domains {
   if { ![dict exists $plan $domain] } {
     error "[llength $registers] registers on $domain have no chain, such as [[lindex $registers 0] getName]"
   }
+}
+
+# chain split
+# The constraints and the shift bench name each chain's clock, so the plan is
+# fixed. A netlist whose register counts call for another split, one that
+# would shorten the longest chain by more than a tenth, stops here.
+set shared_chains 0
+set planned_longest 0
+foreach domain $shared_domains {
+  if { ![dict exists $domains $domain] } {
+    error "no register on $domain, which has chains [dict get $plan $domain]"
+  }
+  set chain_list [dict get $plan $domain]
+  incr shared_chains [llength $chain_list]
+  set length [expr { ([llength [dict get $domains $domain]] + [llength $chain_list] - 1) / [llength $chain_list] }]
+  set planned_longest [expr { max($planned_longest, $length) }]
+}
+lassign [lmap domain $shared_domains { llength [dict get $domains $domain] }] first_count second_count
+set balanced_longest $planned_longest
+for { set first 1 } { $first < $shared_chains } { incr first } {
+  set second [expr { $shared_chains - $first }]
+  set longest [expr { max(($first_count + $first - 1) / $first, ($second_count + $second - 1) / $second) }]
+  if { $longest < $balanced_longest } {
+    set balanced_longest $longest
+    set balanced_split [list $first $second]
+  }
+}
+puts "scan: [lindex $shared_domains 0 0] $first_count and [lindex $shared_domains 1 0] $second_count registers, longest chain $planned_longest, $balanced_longest at best"
+if { $planned_longest > 1.1 * $balanced_longest } {
+  error "the chain plan gives chains of up to $planned_longest registers where a split of $balanced_split chains gives $balanced_longest"
 }
 
 # The first stage of a synchronizer takes its data straight from a register of
@@ -390,122 +421,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   }
 }
 
-# scan enable tree
-# The port drives every scan enable pin through a tree of buffers. The
-# buffers and inverters that placement left on the net go, and pins that took
-# the inverted enable get one inverter and a tree of their own. The pins are
-# grouped by location, at most tree_fanout to a buffer placed at their center,
-# level by level.
-set port [$block findBTerm scan_en]
-set root [$port getNet]
-set loads {0 {} 1 {}}
-set old_cells {}
-set pending [list [list $root 0]]
-while { [llength $pending] } {
-  lassign [lindex $pending 0] net inverted
-  set pending [lrange $pending 1 end]
-  foreach term [$net getITerms] {
-    if { [$term isOutputSignal] } {
-      continue
-    }
-    set inst [$term getInst]
-    set cell [[$inst getMaster] getName]
-    if { [regexp {^sg13g2_(buf_|dlygate)} $cell] } {
-      set output [[$inst findITerm X] getNet]
-      set polarity $inverted
-    } elseif { [regexp {^sg13g2_inv_} $cell] } {
-      set output [[$inst findITerm Y] getNet]
-      set polarity [expr { !$inverted }]
-    } else {
-      dict lappend loads $inverted $term
-      continue
-    }
-    lappend old_cells $inst
-    if { $output ne "NULL" } {
-      lappend pending [list $output $polarity]
-    }
-  }
-}
-foreach term [concat {*}[dict values $loads]] {
-  $term disconnect
-}
-foreach inst $old_cells {
-  set output [[$inst getFirstOutput] getNet]
-  odb::dbInst_destroy $inst
-  if { $output ne "NULL" && $output ne $root } {
-    odb::dbNet_destroy $output
-  }
-}
-
-# Halves are cut in proportion to the groups that each will hold, so that
-# most groups are full.
-proc split_groups { points fanout axis } {
-  set count [llength $points]
-  if { $count <= $fanout } {
-    return [list $points]
-  }
-  set groups [expr { ($count + $fanout - 1) / $fanout }]
-  set lower_groups [expr { $groups / 2 }]
-  set lower [expr { $count * $lower_groups / $groups }]
-  set points [lsort -real -index [expr { $axis + 1 }] $points]
-  set next [expr { 1 - $axis }]
-  return [concat \
-    [split_groups [lrange $points 0 [expr { $lower - 1 }]] $fanout $next] \
-    [split_groups [lrange $points $lower end] $fanout $next]]
-}
-
-proc buffer_tree { root terms master prefix fanout } {
-  set block [$root getBlock]
-  set level 0
-  set buffers 0
-  set points [lmap term $terms { list $term {*}[center [$term getInst]] }]
-  while { [llength $points] > $fanout } {
-    set next_points {}
-    set group_index 0
-    foreach group [split_groups $points $fanout 0] {
-      set name "${prefix}_${level}_$group_index"
-      set buffer [odb::dbInst_create $block $master "${name}_buffer"]
-      set net [odb::dbNet_create $block $name]
-      [$buffer findITerm X] connect $net
-      set x 0
-      set y 0
-      foreach point $group {
-        [lindex $point 0] connect $net
-        set x [expr { $x + [lindex $point 1] }]
-        set y [expr { $y + [lindex $point 2] }]
-      }
-      set x [expr { $x / [llength $group] }]
-      set y [expr { $y / [llength $group] }]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      lappend next_points [list [$buffer findITerm A] $x $y]
-      incr group_index
-      incr buffers
-    }
-    set points $next_points
-    incr level
-  }
-  foreach point $points {
-    [lindex $point 0] connect $root
-  }
-  return [list $buffers $level]
-}
-
-set buffer_master [$db findMaster $scan_enable_buffer]
-set inverted_loads [dict get $loads 1]
-set inverted_summary ""
-if { [llength $inverted_loads] } {
-  set inverter [odb::dbInst_create $block [$db findMaster $scan_enable_inverter] scan_enable_inverter]
-  set inverted_net [odb::dbNet_create $block scan_enable_inverted]
-  [$inverter findITerm Y] connect $inverted_net
-  $inverter setLocation {*}[center [[lindex $inverted_loads 0] getInst]]
-  $inverter setPlacementStatus PLACED
-  dict lappend loads 0 [$inverter findITerm A]
-  lassign [buffer_tree $inverted_net $inverted_loads $buffer_master scan_enable_inverted $tree_fanout] buffers levels
-  set inverted_summary ", [llength $inverted_loads] inverted pins through one inverter and $buffers buffers in $levels levels"
-}
-lassign [buffer_tree $root [dict get $loads 0] $buffer_master scan_enable $tree_fanout] buffers levels
-set tree_summary "scan enable: [llength [dict get $loads 0]] pins through $buffers buffers in $levels levels$inverted_summary"
+source $::env(PROJECT_DIR)/flow/scan_enable.tcl
 
 # chain list
 if { [info exists ::env(SCAN_CHAIN_REPORT)] } {
