@@ -62,7 +62,7 @@ SIGNOFF_JOBS ?= 8
 .PHONY: signoff-run
 
 signoff: eco
-	$(MAKE) --no-print-directory -j 3 --output-sync=target signoff-run handoff ci-own
+	$(MAKE) --no-print-directory -k -j 3 --output-sync=target signoff-run handoff ci-own
 
 signoff-run: eco
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff.full
