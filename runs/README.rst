@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run of the flow at full size is listed here, with a record of its own for every run that decided something. Slack is setup slack at the slow corner (1.08 V, 125 C) with the 5% derates and 0.24 ns of setup uncertainty of the functional constraints. Up to flow_run6 it is read on the placement, with wires estimated with the generated layer RC table, and hold is read before the clock tree, with ideal clocks, so that it shows only the shadow copies' 1.2 ns requirement; overflow is then the global placer's final density overflow. From flow_run7 on, slack is read on the routed design extracted with the kit's rules, one session per corner, hold is the worst of the slow and the fast corner, and overflow is that of global routing against the real capacity of the gcell edges (against the adjusted capacity in brackets). DRC count is the router's.
+Each run of the flow at full size is listed here, with a record of its own for every run that decided something. Slack is setup slack at the slow corner (1.08 V, 125 C) with the 5% derates and 0.24 ns of setup uncertainty of the functional constraints. Up to flow_run6 it is read on the placement, with wires estimated with the generated layer RC table, and hold is read before the clock tree, with ideal clocks, so that it shows only the shadow copies' 1.2 ns requirement; overflow is then the global placer's final density overflow. From flow_run7 on, slack is read on the routed design extracted with the kit's rules, one session per corner, hold is the worst of the slow and the fast corner, and overflow is that of global routing against the real capacity of the gcell edges (against the adjusted capacity in brackets). DRC count is the router's. From flow_run16 on, the extraction is scaled as the sign-off scales it at each corner (capacitance 1.12 times at the slow corner and 0.88 times at the fast), so that slack predicts the sign-off's; flow_run15's routed design read that way gives -0.620 ns setup and -0.227 ns hold before its ECO, and -0.947 and -0.205 ns after it.
 
 .. list-table::
    :header-rows: 1
@@ -166,6 +166,22 @@ Each run of the flow at full size is listed here, with a record of its own for e
      - 0
      - 0
      - 2,809,357
+   * - flow_run16
+     - routed, GDS
+     - -0.548
+     - -243.58
+     - -0.492
+     - 0 (389 tracks)
+     - 0
+     - 2,945,826
+   * - flow_run16 ECO
+     - ECO, routed, GDS
+     - -0.692
+     - -704.13
+     - -0.441
+     - 0
+     - 0
+     - 2,980,452
 
 Cell area is that of the placed standard cells up to flow_run9, and from flow_run10 on that of the routed design's standard cells (its design area less the macros). The twelve macros add 983,603 um2 in every run, in a core of 2,596.80 by 1,731.24 um (4,495,684 um2) and a die of 2,641.92 by 1,761.48 um.
 
@@ -174,6 +190,6 @@ flow_run1 to flow_run3 were repaired against constraints that had lost the shado
 .. image:: placed_flow_run15.png
    :alt: placed layout of flow_run15, core 0 in the west half and core 1 in the east half
 
-The records are flow_run1.rst (first synthesis and placement at full size), flow_run2.rst (slew limit and reset buffers taken out), flow_run3.rst (reset trees built by location), flow_run4.rst (constraints kept through the scan swap, and cells by unit), flow_run5.rst (scan chains stitched after global placement), flow_run6.rst (regions dissolved after global placement, SRAM capture registers at the pins), flow_run7.rst (clock tree, shadow phase and first routing), flow_run8.rst (shadow copies padded on their own branch, the ECO and the sign-off command's timing groups) flow_run9.rst (layer RC table scaled to extraction), flow_run10.rst (frozen outline, diodes at the SRAM inputs, the first CI dry run of the routed flow), flow_run11.rst (estimates from the extraction rules, chain 14 budgeted on its edge, the sign-off command's timing groups), flow_run12.rst (setup repair at placement, hold padding on short branches, three ways of the ECO), flow_run13.rst (flow_run13 and flow_run14: where the hold padding puts its cells) and flow_run15.rst (the design of record and its whole sign-off run).
+The records are flow_run1.rst (first synthesis and placement at full size), flow_run2.rst (slew limit and reset buffers taken out), flow_run3.rst (reset trees built by location), flow_run4.rst (constraints kept through the scan swap, and cells by unit), flow_run5.rst (scan chains stitched after global placement), flow_run6.rst (regions dissolved after global placement, SRAM capture registers at the pins), flow_run7.rst (clock tree, shadow phase and first routing), flow_run8.rst (shadow copies padded on their own branch, the ECO and the sign-off command's timing groups) flow_run9.rst (layer RC table scaled to extraction), flow_run10.rst (frozen outline, diodes at the SRAM inputs, the first CI dry run of the routed flow), flow_run11.rst (estimates from the extraction rules, chain 14 budgeted on its edge, the sign-off command's timing groups), flow_run12.rst (setup repair at placement, hold padding on short branches, three ways of the ECO), flow_run13.rst (flow_run13 and flow_run14: where the hold padding puts its cells) flow_run15.rst (the first whole sign-off run) and flow_run16.rst (first layout of the revised error sample, with its three loops).
 
 No routed run meets setup. Up to flow_run10 the place and route tool estimated wires from a layer RC table that gave 8 to 26% less capacitance than extraction, so the routed design was up to 0.9 ns slower than the repairs had seen; from flow_run11 on its estimates follow the extraction rules, and routed setup is about half. From flow_run12 on, setup is repaired at placement and hold is padded on the short branches of the shadow copies' paths. The design of record, flow_run15, misses setup by 0.66 ns and fast-corner hold by 0.14 ns after its ECO by the project's extraction; its whole sign-off run is in flow_run15.rst. These misses are open.
