@@ -295,7 +295,7 @@ Both trees fan out by at most eight at every level, the kit's fanout limit, whic
 
 The depth of the trees is itself a budget. The two trees share nothing inside the block, so the 5% derate on each tree's insertion delay comes off every path between ``clk_core`` and ``clk_shadow``, 0.1 ns for each nanosecond of insertion. Each level less gives every path into a shadow copy about 8 ps of hold at the fast corner, where its hold padding is sized, and the writes loop from the error sample about 18 ps of setup at the slow corner. The shallower tree is padded at its root until the mean insertion delays match, so the deeper tree sets both. For the same reason the tree builder may not delay one tree to spare hold cells on paths into the other, since the padding of the other tree would follow.
 
-A clock gate's enable is timed against the gate's own clock pin, which is earlier than its registers' by the tree below the gate. A register-file row gate or a history gate of more than eight registers is therefore split in the layout into copies of at most eight registers each, placed at the center of their registers, so that the tree serves each copy with at most one buffer. The copies share the gate's clock, enable and scan enable.
+A clock gate's enable is timed against the gate's own clock pin, which is earlier than its registers' by the tree below the gate. A register-file row gate or a history gate of more than eight registers, or with registers more than 200 um apart, is therefore split in the layout into copies of at most eight registers within 200 um, each placed at the center of its registers, so that the tree serves each copy with at most one buffer. The copies share the gate's clock, enable and scan enable.
 
 Timing budgets
 --------------

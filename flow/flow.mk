@@ -41,10 +41,10 @@ floorplan_inputs = $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc $(FLO
   $(addprefix $(PROJECT_DIR)/flow/,floorplan.tcl scan_swap.tcl pins.tcl macros.tcl regions.tcl pdn.tcl global_route.tcl)
 floorplan_config = design libraries floorplan
 place_inputs = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $(LAYER_PARASITICS_FILE) \
-  $(addprefix $(PROJECT_DIR)/flow/,global_place_post.tcl sram_capture.tcl scan_stitch.tcl resize.tcl)
+  $(addprefix $(PROJECT_DIR)/flow/,global_place_post.tcl sram_capture.tcl scan_stitch.tcl scan_enable.tcl resize.tcl)
 place_config = design libraries placement
 cts_inputs = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_SDC) $(PROJECT_DIR)/flow/cts.tcl $(LAYER_PARASITICS_FILE) \
-  $(PROJECT_DIR)/flow/shadow_hold.tcl
+  $(PROJECT_DIR)/flow/shadow_hold.tcl $(PROJECT_DIR)/flow/scan_enable.tcl
 cts_config = design libraries clock_tree margins
 route_inputs = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(PROJECT_DIR)/flow/global_route.tcl $(LAYER_PARASITICS_FILE) \
   $(PROJECT_DIR)/flow/macro_diodes.tcl

@@ -71,7 +71,7 @@ module scan_shift_tb;
     int mismatches;
 
     task automatic active_edge();
-      if (chain <= 10)
+      if (chain <= 6)
         @(posedge clk_core);
       else if (chain <= 13)
         @(posedge clk_shadow);
