@@ -14,3 +14,9 @@ SYNTHESIS_SCRIPT = $(PROJECT_DIR)/tools/synth.tcl
 
 # versions for the run records
 TOOL_VERSIONS = gatesyn --version; laypnr -version
+
+# clock tree
+# laypnr's tree builder would otherwise delay clk_core by up to 0.21 ns to
+# balance it against other sinks, and the phase match would then pad
+# clk_shadow by the same.
+export CTS_TOOL_ARGS = -no_tree_balance
