@@ -69,8 +69,13 @@ export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/resize.tcl
 # set: the tree builder raises any distance to 151 um, and with one the
 # trees of clk_core and clk_shadow grew to 26 to 30 levels and 3.3 ns of
 # insertion delay, against 7 to 10 levels and 1.4 to 1.8 ns without.
+# The tree is kept shallow, since the derate on each tree's insertion comes
+# off every path between the two core clocks (the plan, Clocks): buffers of
+# drive 8 and 16 only, and the root buffer of drive 16. CTS_ARGS takes the
+# place of the cluster size and buffer list, so both are given again here.
 export CTS_BUF_LIST = $(filter sg13g2_buf_%,$(CLOCK_CELLS))
 export CTS_CLUSTER_SIZE = 8
+export CTS_ARGS = -sink_clustering_size 8 -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl
 
