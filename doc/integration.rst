@@ -66,7 +66,7 @@ Clocks
 
 The chip must derive ``clk_core`` and ``clk_shadow`` from one source and deliver ``clk_shadow`` 1.2 ns after ``clk_core`` at the block's pins. The block is timed with exactly that lag. A longer lag comes off the hold slack of every path from ``clk_core`` into a shadow copy or a shadow bank's clock gate, and a shorter one off the setup slack of the single-cycle path from each ``clk_core`` reset register to its ``clk_shadow`` copy. The constraints allow 50 ps of hold uncertainty on each clock, which must cover the skew between the two pins as well as the block's own. In flow_run15 those hold paths miss by 0.143 ns at the fast corner (0.210 ns in the sign-off), so the block leaves no room for a lag error yet.
 
-The falling edge of ``clk_shadow`` clocks the error sample registers, 4.0 ns after the rising edge at a 50% duty cycle. The chip must hold the duty cycle at the pins to 50% plus or minus 1%, which places the falling edge between 3.92 and 4.08 ns after the rising edge. The 80 ps come off the slack of one of the two half-cycle paths (shadow copy to error sample, and error sample to the next ``clk_core`` edge). The constraints of flow_run15 time the falling edge at exactly 4.0 ns, so that margin is not yet carried in them.
+The falling edge of ``clk_shadow`` clocks the error sample registers, 4.0 ns after the rising edge at a 50% duty cycle. The chip must hold the duty cycle at the pins to 50% plus or minus 1%, which places the falling edge between 3.92 and 4.08 ns after the rising edge. The 80 ps come off the slack of one of the two half-cycle paths (shadow copy to error sample, and error sample to the next ``clk_core`` edge). The functional constraints carry it as 80 ps of extra setup uncertainty on every path that the falling edge launches or captures (1% of the period in the shift mode as well).
 
 Inside the block the trees of ``clk_core`` and ``clk_shadow`` share nothing, and their mean insertion delays are matched within 0.1 ns at every corner. In flow_run15 ``clk_shadow`` lies 0.050 ns (slow) and 0.041 ns (fast) behind ``clk_core`` at the registers, measured after the clock tree stage. The phase at the registers is therefore the phase at the pins.
 
@@ -354,6 +354,6 @@ Not checked
 * The kit's extra DRC rules, left out for a block of this size, and metal density.
 * 7,406 of 52,878 compare points of the RTL-to-netlist check in flow_run15's sign-off, which rest on random cycles rather than a proof, and the scan outputs, compared with ``scan_en`` low only.
 * The cause of the 0.15 ns of setup slack at the slow corner between the hand-off parasitics and the sign-off's own extraction.
-* The duty-cycle tolerance of ``clk_shadow`` and any lag error between ``clk_core`` and ``clk_shadow``, which the constraints do not yet carry.
+* Any lag error between ``clk_core`` and ``clk_shadow`` beyond the 50 ps of hold uncertainty, which the constraints do not carry.
 * The chip's own shapes next to the block's outline in DRC.
 * The shift-mode timing model, which is not written. The models are of the functional mode.
