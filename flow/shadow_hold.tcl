@@ -27,9 +27,17 @@ proc driver_short { setup } {
 
 # The same holds for the shadow banks' clock gates, and for any other data
 # pin of a register, gate or macro whose own setup leaves room.
+# all_registers leaves the clock gates out (flow_run16: none of the 1,040
+# enable pins was in its list, so no shadow gate was ever padded), and they
+# are added by their cell.
 set shadow_pins {}
 foreach pin [all_registers -data_pins] {
-  if { [regexp {^(D|GATE|A_.*)$} [get_property $pin lib_pin_name]] } {
+  if { [regexp {^(D|A_.*)$} [get_property $pin lib_pin_name]] } {
+    lappend shadow_pins $pin
+  }
+}
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp*"]] {
+  if { [get_property $pin lib_pin_name] eq "GATE" } {
     lappend shadow_pins $pin
   }
 }
