@@ -49,7 +49,7 @@ Each run is one ``+test=NAME`` entry of the bench. The pass-through is driven wi
      - One fault in the main copy and one in the shadow copy of every protected field, fired while the cores run loops that hit. Every later request must come exactly three cycles later per fault than in the same run without faults, with the same contents, every ``mcycle`` value stored after a rollback must be three cycles later per rollback, and ``ERROR_COUNT`` must rise by one per fault. Six more passes fire a pair of faults for every field. In the first two, the history data bit and then the history check bit is inverted at the freeze edge of a rollback that a fault in the next field's main copy starts, and the restore corrects the word. In the third, the check bit of the shadow bank is inverted one edge before a fault in the same field's main copy, so the history takes it and the restore corrects it. In the last three, a rollback starts at edge j and a second fault lands at the freeze edge j+1, the restore edge j+2 or the resume edge j+3, in the main copy for one core and in the shadow copy for the other, alternating by field. A pair costs exactly 3, 3, 3, 3, 5 and 6 cycles in these passes and counts 1, 1, 1, 1, 2 and 2 errors, and no core stops.
      - error injection, the cost of a rollback and of a restarted one, and ``mcycle`` in the interface specification, review findings 6, 7, 8 and 24
    * - ``late_upsets``
-     - Each core runs 48 passes of five parts, each after a sync read that the bench releases, and the bench times the faults of every pass but the first from that release. The parts are a write of ``mtvec`` followed by a trap through it, a write of ``mscratch`` read back nine instructions later, a division, a load that misses with a store behind it, and a store between two reads of ``mcycle``. A late upset of the shadow copy (copy 13) is fired at each edge around the write of ``mtvec``, in the F/D register during the division, in the X/M and M/W registers while the load waits for its line, and in the request write pointer around two moves. It must cost one rollback of exactly three cycles, or up to three while the core waits, wherever the field holds at the next edge, and nothing at the edge before a write. Each copy of the delayed history enable (copies 11 and 12) is upset at each edge around the write of ``mscratch`` and around the pointer moves, alone or two edges before a fault in the field's main copy whose restore takes the field from its history. The check bits of the shadow bank (copy 10) are upset the same way, three edges before the fault in the main copy. One copy of the triplicated ``mcycle`` is upset at the edges around its two reads. In eleven fields that hold during the division (``mstatus``, ``mie``, ``mtvec``, ``mscratch``, ``mepc``, ``mcause``, ``mtval``, ``minstret``, and the core's two link pointers and reservation count), a fault of the shadow copy and then a history data bit, or of the main copy and then a history check bit, must cost two rollbacks, since the first fault leaves the history word alone and the restore that a third fault starts corrects the one bit. Every pass must send the requests of the run without faults with the same contents, later by the cost of its faults, and ``ERROR_COUNT``, read before each pass, must rise by the pass's rollbacks. Last, short runs invert a history data bit and a history check bit of each of these fields but the request write pointer during the division, and the check bit of the shadow bank of ``mscratch`` at its write and then a history data bit. The fault in the main copy that follows must stop the core with ``ALARM`` cause 2, ``STATUS`` bit 0 and one count, and the core must send nothing after it stopped.
+     - Each core runs 59 passes of five parts, each after a sync read that the bench releases, and the bench times the faults of every pass but the first from that release. Each pass first writes ``mcycle``, and every value read from it later in the pass must lie within the pass's cycles of the value written. It also writes ``mie``, so that every field that the run upsets is written in every pass. The parts are a write of ``mtvec`` followed by a trap through it, a write of ``mscratch`` read back nine instructions later, a division, a load that misses with a store behind it, and a store between two reads of ``mcycle``. A late upset of the shadow copy (copy 13) is fired at each edge around the write of ``mtvec``, in the F/D register during the division, in the X/M and M/W registers while the load waits for its line, and in the request write pointer around two moves. It must cost one rollback of exactly three cycles, or up to three while the core waits, wherever the field holds at the next edge, and nothing at the edge before a write. Each copy of the delayed history enable (copies 11 and 12) is upset at each edge around the write of ``mscratch`` and around the pointer moves, alone or two edges before a fault in the field's main copy whose restore takes the field from its history. The check bits of the shadow bank (copy 10) are upset the same way, three edges before the fault in the main copy. One copy of the triplicated ``mcycle`` is upset at the edges around its two reads. In eleven fields that hold during the division (``mstatus``, ``mie``, ``mtvec``, ``mscratch``, ``mepc``, ``mcause``, ``mtval``, ``minstret``, and the core's two link pointers and reservation count), a fault of the shadow copy and then a history data bit, or of the main copy and then a history check bit, each in each core, must cost two rollbacks, since the first fault leaves the history word alone and the restore that a third fault starts corrects the one bit. Every pass must send the requests of the run without faults with the same contents, later by the cost of its faults, and ``ERROR_COUNT``, read before each pass, must rise by the pass's rollbacks. Last, short runs invert a history data bit and a history check bit of each of these fields but the request write pointer during the division, and the check bit of the shadow bank of ``mscratch`` at its write and then a history data bit. The fault in the main copy that follows must stop the core with ``ALARM`` cause 2, ``STATUS`` bit 0 and one count, and the core must send nothing after it stopped.
      - detection and rollback in the plan, ``mcycle`` and error injection in the interface specification, review findings 21, 22 and 24
    * - ``rollback_events``
      - One fault, in the main or the shadow copy, at a line read request, during the wait for a line, at each beat of the line response, at the header and the data beat of a write, during a divide, during a long wait on a response and at each beat of a word response. Against the same run without a fault, the cost must be at most three cycles while the core waits and exactly three otherwise.
@@ -73,7 +73,7 @@ One run can be repeated with ``+test=NAME``, and ``+trace`` prints every packet 
 Mutation testing
 ----------------
 
-The sign-off run of the lock, design, bench, coverage and mutant checks on this bench caught 25 of the 30 mutants drawn over all modules (83%, against a bar of 85%) and 18 of the 20 drawn in control logic (90%, against 70%). Its ten runs took 8.9 s of CPU time together in Verilator and reached 98.8% of the RTL's lines and 98.3% of its branches. Every survivor of that run is one of the faults listed at the end of the next section, which no test at the ports reaches.
+The sign-off run of the lock, design, bench and mutant checks on this bench and the revised error sample caught 26 of the 30 mutants drawn over all modules (86.7%, against a bar of 85%) and 18 of the 20 drawn in control logic (90%, against 70%), and proved three more to change no output. Its eleven runs took 20.0 s of simulation together in Verilator. Coverage was not part of that run. Every survivor is one of the faults listed at the end of the next section, which no test at the ports reaches.
 
 What is not checked
 -------------------
@@ -87,4 +87,5 @@ Some faults cannot be seen at the ports, so no test of this bench reaches them:
 * one copy of a triplicated register, or of a reset register, that is wrong for any length of time, because an injection can upset only one copy at a time and the vote hides a single copy;
 * one wrong check bit in a history word whose data bits an injection cannot reach (bits 32 and up of a field), because the decoder treats a single check bit error as harmless;
 * a register file row that is written at the falling edge of ``clk_core`` instead of the rising one, because the only write that this lets through is the one held by the sampled error, and the replay writes that row again before any read;
-* a cache word whose check bits alone are wrong, or that has two wrong bits, because every injection into a cache word inverts one data bit.
+* a cache word whose check bits alone are wrong, or that has two wrong bits, because every injection into a cache word inverts one data bit;
+* a history decoder of the link request register that always inverts one bit of its output, because a restore that loads a waiting packet writes it into a request slot whose own check bits correct that bit before the packet is sent.
