@@ -26,12 +26,14 @@ $(PLACED_NETLIST): $(FLOW_RESULTS)/3_place.odb
 equivalence: $(NETLIST) $(FLOW_PLATFORM)/README
 	$(EQUIVALENCE) -netlist $(abspath $(NETLIST)) -work $(CHECKS_WORK)/equivalence
 
-# The bad case is the same netlist with a NAND gate turned into a NOR: the
-# first one outside the voters of triplicated registers that drives a
-# register of the link port's output, so that the change reaches a port.
+# The bad case is the same netlist with an OR-AND-invert gate turned into an
+# AND-OR-invert gate of the same pins: the first one outside the voters of
+# triplicated registers that drives a register of the link port's output, so
+# that the change reaches a port. The revised netlist has no NAND gate there
+# any more (flow_run17), only these and inverters.
 equivalence-fails: $(NETLIST) $(FLOW_PLATFORM)/README
 	mkdir -p $(CHECKS_WORK)
-	tclsh $(PROJECT_DIR)/tests/cases/break_netlist.tcl gate $(NETLIST) $(CHECKS_WORK)/equivalence_bad.v sg13g2_nand2_1 sg13g2_nor2_1 'u_link_port.output_*'
+	tclsh $(PROJECT_DIR)/tests/cases/break_netlist.tcl gate $(NETLIST) $(CHECKS_WORK)/equivalence_bad.v sg13g2_o21ai_1 sg13g2_a21oi_1 'u_link_port.output_*'
 	$(EQUIVALENCE) -netlist $(CHECKS_WORK)/equivalence_bad.v -work $(CHECKS_WORK)/equivalence-fails \
 	  > $(CHECKS_WORK)/equivalence_bad.log 2>&1; status=$$?; cat $(CHECKS_WORK)/equivalence_bad.log; test $$status -eq 1
 	grep -q "Verdict: NOT-EQUIVALENT" $(CHECKS_WORK)/equivalence_bad.log
