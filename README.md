@@ -1,54 +1,64 @@
 # Monywa-CPU
 
-Monywa-CPU is the processor subsystem of a radiation-tolerant satellite controller, built as one hard block, `monywa_cluster`, on IHP SG13G2. It holds two RV32IM cores at 125 MHz, each with a 4 KB instruction cache and a 4 KB write-through data cache on six SRAM macros, a shared unit that connects the cores to the memory controller over one 64-bit valid/ready link, and two register stages of the packet I/O block's 144-bit pass-through. Every register between pipeline stages is compared with a shadow copy taken 1.2 ns later. A mismatch freezes the core, restores every stage from a one-deep history under SEC-DED and repeats the lost cycle, at a cost of exactly three cycles.
+Monywa-CPU is the processor subsystem of a radiation-tolerant satellite controller, built as one hard block, `monywa_cluster`, on IHP SG13G2. It holds two RV32IM cores at 125 MHz, each with a 4 KB instruction cache and a 4 KB write-through data cache on six SRAM macros, a shared unit that connects the cores to the memory controller over one 64-bit valid/ready link, and two register stages of the packet I/O block's 144-bit pass-through. Every register between pipeline stages is compared with a shadow copy taken 1.2 ns later. A mismatch is sampled once a cycle, blocks every write that a restore could not undo, and the core restores every stage from a one-deep history under SEC-DED and repeats the lost cycle, at a cost of exactly three cycles.
 
-![Routed layout of flow_run15 after the ECO: core 0 in the west half, core 1 in the east half, instruction cache macros along the north edge and data cache macros along the south edge](runs/routed_flow_run15.png)
+![Routed layout of release 1.0 (flow_run17) after the ECO: core 0 in the west half, core 1 in the east half, instruction cache macros along the north edge and data cache macros along the south edge](runs/routed_flow_run17.png)
 
-**The design is not signed off.** It is routed and drawn in GDS with no router, antenna or LVS fault, but it misses setup at the slow corner and hold at the fast corner, and the whole sign-off run lists these and further misses. The figures below come from commit 8886eaf (RTL, constraints and flow of flow_run15, the design of record) and from the runs named in each row. The RTL is frozen (see the specification, Floorplan, RTL freeze).
+**Release 1.0 is not signed off.** It was rebuilt from a clean checkout of commit 0b56eae with an empty build by `make signoff`, routed and drawn in GDS with no router fault, and its whole sign-off run gave SIGNOFF FAIL, on setup and hold. Each miss is listed below and in signoff/pending with its best figure and cause. The figures in the table come from that run (flow_run17) unless the row names another.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| clock | 125 MHz, setup at slow 1.08 V 125 C with 5% OCV | WNS -0.658 ns, TNS -279 ns after the ECO by the project's extraction; -0.792 ns (2,723 of 34,782 ends, TNS -575.5 ns) by the sign-off command | flow_run15 ECO; whole sign-off of flow_run15 | open |
-| hold | slow and fast corners | fast WNS -0.143 ns (TNS -2.2 ns), slow +0.193 ns by the project's extraction; -0.210 ns (65 ends, TNS -4.67 ns) by the sign-off command | flow_run15 ECO; whole sign-off of flow_run15 | open |
-| placed WNS | no worse than -0.40 ns at placement | +0.092 ns (slow corner, ideal clocks, estimates from the extraction rules) | flow_run15 | met |
-| peak throughput | 0.99 instructions per cycle per core on hits | 1.00 (lower of the two cores) | bench `test=workload` | met |
-| size | about 95,000 cells, NUM_CORES 2 | 105,920 synthesized cells, 16,684 registers | flow_run10 (frozen RTL) | recorded |
-| outline | 1.5:1, 62% starting utilization | die 2,641.92 x 1,761.48 um (4.654 mm2, 1.4998:1), core 2,596.80 x 1,731.24 um at 61.9% | flow_run10, frozen | met |
-| routing | Metal1 to Metal5, grid on Metal5 and TopMetal1 | 0 router violations, 0 overflow on real capacity, 0 unrouted nets | flow_run15 ECO, flow gate | met |
-| antennas | no violation | no violation by the sign-off command's antenna check (diodes at every SRAM input net) | whole sign-off of flow_run15 | met |
-| clk_shadow phase | mean insertion delays of clk_core and clk_shadow within 100 ps | +50 ps slow, +41 ps fast | flow_run15, `make check-clock-insertion` | met |
-| IR drop | 3% per rail (block share 1.0%) | 0.042% (0.5 mV) static drop at 86.9 mW of workload power, fed at the 774 TopMetal2 crossing points of each net that the integration notes state | whole sign-off of flow_run15 | met |
-| RC correlation | pre-route R and C within 5% of extraction | layer table: C 1.10 to 1.28 times, R within 2%; the place and route stages estimate from the extraction rules instead | flow_run15 | open |
-| stage margins | WNS at placement, tree and global route within the stage margin | 6 of 7 within; global-route fast hold 0.038 ns optimistic against 0.03 | flow_run15 | open |
-| floorplan | 70% at placement, overall and per core half | 71.4%, halves 71.8% and 70.8% | flow_run15 | open |
-| bench, coverage | every run passes, 90% lines and branches | 10 of 10 runs on the RTL and on the netlists; 98.8% lines, 98.3% branches | whole sign-off of flow_run15 | met |
-| mutants | 85% of 30, 70% of 20 in control | 25 of 30 (83.3%); control 18 of 20 (90%) | whole sign-off of flow_run15 | open |
-| whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; slack, electrical and record fail; mutants open | whole sign-off of flow_run15 | open |
+| clock | 125 MHz, setup at slow 1.08 V 125 C with 5% OCV | -1.056 ns (3,979 of 37,953 ends) by the sign-off command after the ECO; -0.582 ns routed before the ECO by the flow's own timing; best routed -0.436 ns (flow_run18) | flow_run17 | open |
+| hold | slow and fast corners | fast -0.548 ns (88 ends), typical -0.120 ns (3 ends), slow met, by the sign-off command; best -0.173 ns after the ECO of flow_run18 | flow_run17 | open |
+| peak throughput | 0.99 instructions per cycle per core on hits | 1.00 (lower of the two cores) | bench `test=workload`, flow_run17 sign-off | met |
+| detected error | exactly three cycles wherever it occurs | every rollback run passes with three cycles a fault, five for a restart at the restore edge | bench `rollback`, `late_upsets`, flow_run17 sign-off | met |
+| size | about 95,000 cells, NUM_CORES 2 | 105,234 synthesized cells, 17,856 registers | flow_run17 | recorded |
+| outline | 1.5:1, 62% starting utilization, fixed at RTL freeze | die 2,641.92 x 1,761.48 um (4.654 mm2, 1.4998:1), the locked goal on the die area met | flow_run17 sign-off | met |
+| routing | Metal1 to Metal5, grid on Metal5 and TopMetal1 | 0 router violations, 0 overflow on real capacity; routing, grid, DRC and LVS pass | flow_run17 sign-off | met |
+| clk_shadow phase | mean insertion of clk_core and clk_shadow within 100 ps | +39 ps slow, +33 ps fast (flow_run18: -27 and +10 ps with trees of 1.73 ns) | flow_run17, `make check-clock-insertion` | met |
+| IR drop | 3% per rail (block share 1.0%) | 0.050% static drop at 97.1 mW of workload power | flow_run17 sign-off | met |
+| RC correlation | pre-route R and C within 5% of extraction | one generated layer RC table for every stage and the hand-off: C 0.973 to 1.019, R within 2.5% on Metal2 to Metal5 | flow_run17, `make rc-correlation` | met |
+| stage margins | WNS at placement, tree and global route within each stage's margin | 7 of 7 within, every difference 0.026 ns or less after placement | flow_run17, `make stage-slack` | met |
+| floorplan | 70% at placement, overall and per core half | 73.8%, halves 75.5% and 74.3% | flow_run17 | open |
+| bench, coverage | every run passes, 90% lines and branches | 11 of 11 runs on the RTL and the netlists; 99.3% lines, 98.6% branches | flow_run17 sign-off | met |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), control 18 of 20 (90%) | flow_run17 sign-off | met |
+| slew, capacitance, fanout | kit limits, slew 1.0 ns | every item passes at every corner in both modes | flow_run17 sign-off | met |
+| whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; slack fails; electrical and mutants fail only on stale pending rows | flow_run17 | open |
 
 ## Closed and open
 
 Closed:
 
-- The RTL is frozen, with the frozen outline set in the flow configuration (die 2,641.92 by 1,761.48 um, 4.654 mm2, from the frozen netlist's 2,783,030 um2 of cells and macros at 62% and 1.5:1; flow_run10).
-- The whole design builds from this checkout to a routed GDS in about 15 minutes on 8 threads (`make eco`), and CI carries it through the ECO with the flow gate: no unconstrained endpoint, no unmatched constraint, legal macros, every supply pin and signal net connected, no router violation.
-- The sign-off command passes, on flow_run15: lock, design, size, structure, antenna, bench, coverage, equivalence of the netlists, grid, crossings, placement, DRC and LVS (and also exceptions, constrained, clocks, sdc, macros, power, IR drop, parasitics, corners, routing, gate-level bench and the RTL-to-netlist check). Its full list is in runs/flow_run15.rst.
-- Placed setup is met (+0.092 ns at the slow corner, ideal clocks) now that setup is repaired at placement and the stages estimate wires from the kit's extraction rules.
-- The clock trees of `clk_core` and `clk_shadow` have mean insertion delays within 50 ps at both corners; the scan chains shift in simulation; the four-state simulation from reset leaves no control output unknown; the ECO's netlist is proved equal to the RTL.
-- The cases of the second review (triplicated reset registers, triplicated link framing state, copies kept through synthesis) are fixed and covered (doc/design_review.rst, rows 18 to 20).
+- The revised error sample is specified (the plan, Detection and rollback; the interface; review rows 21 to 24), model-checked (`make model`: every run passes and every seeded fault is found), built and tested: the sample stops only the writes into storage without a shadow and the history, the banks run free, the history sits on `clk_shadow` with check bits from the shared D input, and `mcycle` counts outside the rollback. The history loop is met and the freeze loop is gone (runs/flow_run16.rst).
+- Both flow results meet their targets on the release run, each as a check of the project's own in CI: one generated layer RC table within 3% of extraction, and every stage prediction within its margin at the sign-off's parasitic corners.
+- The hand-off views are written and read back by `make handoff`, each read-back seen to fail on a broken view, and the integration notes are complete (doc/integration.rst).
+- The sign-off command passes 25 checks on release 1.0, among them DRC, LVS, antennas, the grid and IR drop, equivalence of the netlists, crossings, the bench on RTL and netlists, coverage, and slew, capacitance and fanout.
 
-Open (each listed in signoff/pending or below, with its figure):
+Open (each in signoff/pending with its best figure and cause):
 
-- Setup at the slow corner: -0.658 ns by the project's extraction, -0.792 ns by the sign-off command. The worst paths are the freeze loop, whose error sample registers sit at the leaves of the `clk_shadow` tree while the clock gates that they stop sit near the root of the `clk_core` tree, so that 1.1 ns of the specification's 2.8 ns from the sample point to the next core edge goes to that skew (runs/flow_run12.rst); and the divider's carry chain into its shadow copies behind their hold padding.
-- Hold at the fast corner: -0.143 ns on a few shadow copies and shadow clock gates, -0.210 ns by the sign-off command. Every shadow copy must see its data change no earlier than 1.2 ns after the core edge, which takes 30,349 delay cells in flow_run15.
-- Slew: 11 pins at the slow corner over the 1.0 ns limit, the worst the inputs of two buffers of the `scan_en` tree (1.815 ns), which the scan stitch builds and repair leaves alone.
-- The sign-off command's record check: no row in runs/signoff.csv yet; the next whole run takes `--record`.
-- Mutants: 25 of 30 caught (83.3%) against 85%.
-- Floorplan utilization at placement 71.4% (halves 71.8% and 70.8%) against the project's 70%.
-- The layer RC table is 10 to 28% low on capacitance; the place and route stages no longer use it, synthesis still does.
-- One stage prediction (global-route hold at the fast corner) is 0.038 ns optimistic against a margin of 0.03 ns.
-- The frozen outline is declared here, in the specification and in the flow configuration; it is not among the locked limits.
+- Setup at the slow corner: -1.056 ns in the release. The ECO costs about 0.5 ns on this design, because its delay cells, legalized at 89% utilization, move hundreds of cells by over 12 rows and reroute most nets. Before the ECO the limits are the shadow check bits of the long stages, whose SEC-DED encoder now follows the stage's longest paths, the writes loop to the 512x64 WEN pins and the `mcycle` copies, and the detection loop.
+- Hold at the fast corner: -0.548 ns in the release, at shadow bank clock-gate enables that the hold padding never reached. The padding now reaches them (flow_run18: -0.309 ns routed, -0.173 ns after the ECO); the rest are the shadow check bits, where a short and a long path meet in the encoder's last gates.
+- Floorplan utilization at placement 73.8% against the project's 70%, after the revision's 1,172 more registers and 753 clock gate copies in the frozen outline.
+- The own equivalence check did not run inside the release's `make signoff` (its bad case found no NAND gate in the revised netlist); see runs/flow_run17.rst for its later runs.
+- The frozen outline is now a locked goal on the die area, which the release meets.
+
+## Release 1.0
+
+Release 1.0 is commit 0b56eae. From a fresh clone of it, with an empty build folder and an empty home, `make signoff` rebuilt the design to GDS, ran the whole sign-off, wrote and read back the hand-off views, and ran the project's own checks, in 2 h 32 min on this machine with a largest process of 12.8 GB. The sign-off's report, shortened (runs/flow_run17.rst has more, and runs/signoff.csv its figures):
+
+```
+PASS  design, size, structure, placement, grid, equiv, antenna, crossings, lvs, coverage, bench,
+      power, drc, macros, gatesim, ir, rtl, parasitics, corners, routing, exceptions, constrained,
+      clocks, sdc, goals
+FAIL  electrical   only the six pending slew rows of flow_run15, under which nothing fails now
+FAIL  slack        setup/func/slow -1.0557 ns; hold/func/fast -0.54805 ns; hold/func/typ -0.12034 ns
+FAIL  mutants      only the pending row; 26 of 30 (86.7%) and 18 of 20 (90%) caught
+SIGNOFF FAIL monywa_cluster (not signed off): 25 passed; failed: mutants, slack, electrical
+```
+
+The release is not signed off. Its misses are setup and hold, with the figures and causes above; the electrical and mutant failures are rows of signoff/pending that the release still carried and that its own run showed to be met, and they were removed after it. Commits after 0b56eae (the hold padding of clock gate enables, shallower clock trees, the equivalence job's allowance for clock gate copies) are not part of the release; flow_run18 measures the first two.
 
 ## Layout of the repository
 
@@ -59,7 +69,7 @@ Open (each listed in signoff/pending or below, with its figure):
 | `model/` | the Murphi models of the link and of the pipeline with rollback |
 | `constraints/` | the SDC of the functional and shift modes |
 | `flow/` | flow settings and hooks: technology set-up, floorplan, macros, pins, power grid, regions, scan, clock tree, hold padding, routing, ECO, hand-off views |
-| `scripts/` | the project's own checks: floorplan and scan, flow gate, clock insertion, RC correlation, stage slack |
+| `scripts/` | the project's own checks: floorplan and scan, flow gate, clock insertion, RC correlation, stage slack, and the read-back of the hand-off views |
 | `signoff/` | the sign-off configuration, the specification's locked limits and the pending list |
 | `doc/` | the specification (`plan.rst`), interface, integration notes, design review, margins, verification plan |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -71,11 +81,11 @@ The project needs OpenROAD-flow-scripts with the `ihp-sg13g2` platform in `$FLOW
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command that CI runs: bench, coverage and mutants; the flow at full size through routing and the ECO; the flow gate; the early sign-off; every own check, each first on its bad input |
+| `make ci` | the test command that CI runs: bench, coverage and mutants beside the flow at full size through routing and the ECO; then the flow gate, the early sign-off and every own check side by side, each first on its bad input |
 | `make bench` | the testbench on the RTL, as the sign-off command runs it |
 | `make eco` | synthesis, floorplan, placement, clock tree, routing and the ECO stage |
-| `make handoff` | GDS, LEF, Liberty and SPEF at each corner, netlist and SDC into `build/handoff/` |
-| `make signoff` | the flow, the hand-off views, the own checks and the whole sign-off (the sign-off alone took 2 h 22 min with `-j 6` on flow_run15) |
-| `make model` | the Murphi models (outside CI, about 17 minutes on two threads) |
+| `make handoff` | the routed database, GDS, LEF, DEF, Liberty and SPEF at each corner, netlist, SDC of both modes and the technology set-up into `build/handoff/`, each read back in a fresh session |
+| `make signoff` | the flow, then the whole sign-off, the hand-off views with their read-back and the own checks side by side (2 h 32 min from an empty build for release 1.0) |
+| `make model` | the Murphi models (outside CI, about 22 minutes on three threads) |
 
 The Debian package `rumur` is needed for `make model` only.
