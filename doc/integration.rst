@@ -3,7 +3,7 @@ Integration
 
 ``monywa_cluster`` is delivered as a hard block, a rectangle of 1.5:1 with its long side east to west, holding two self-checking RV32IM cores with their caches, the shared unit that connects them to the memory controller, and two pipeline stages of the packet I/O block's 144-bit path. The memory controller sits against the north edge. The packet I/O path enters on the west edge and leaves on the east edge. This document states what the chip must provide and what it may rely on. The packets of the memory link are specified in the Interface document, and the block's structure and timing derivations are in the plan.
 
-Figures marked flow_run15 are those of the design of record, built at commit 8886eaf, and of its whole sign-off run. They are replaced by those of the final run.
+The hand-off views, their read-back and the status below are those of release 1.0 (flow_run17, commit 0b56eae). Figures marked flow_run15 come from the earlier design of record at commit 8886eaf, whose pins, outline, grid and pass-through are those of the release; its clock and timing figures are superseded by the release's where both are given.
 
 Outline and layers
 ------------------
@@ -226,7 +226,7 @@ Scan
 Status of the design
 --------------------
 
-flow_run15 is not signed off. Its whole sign-off run misses setup at the slow corner by 0.792 ns (2,723 of 34,782 endpoints) and hold at the fast corner by 0.210 ns (65 endpoints), and 11 pins break the 1.0 ns slew limit at the slow corner, the worst two on the ``scan_en`` tree. The slow timing model accordingly gives ``clk_core`` a minimum period of 8.73 ns and ``clk_shadow`` one of 8.85 ns. The views below are those of this design, and they are replaced when the final run closes.
+Release 1.0 is not signed off. Its whole sign-off run (flow_run17) misses setup at the slow corner by 1.056 ns (3,979 of 37,953 endpoints) and hold at the fast corner by 0.548 ns (88 endpoints) and at the typical corner by 0.120 ns (3 endpoints), in both modes. Every slew, capacitance and fanout item passes, and so do DRC, LVS, antennas, the grid, IR drop (0.050% at 97.1 mW), crossings and equivalence of the netlists. The hold misses lie on paths from ``clk_core`` into shadow bank clock-gate enables, so the block leaves no room for a lag error between the two core clocks yet.
 
 Hand-off views
 --------------
@@ -239,19 +239,19 @@ Hand-off views
    * - View
      - Made from
      - Read back
-     - Result (flow_run15)
+     - Result (flow_run17)
    * - routed database (``monywa_cluster.odb``)
-     - flow_run15 after its ECO, copied as the flow wrote it, in the place and route tool's own format
+     - flow_run17 after its ECO, copied as the flow wrote it, in the place and route tool's own format
      - through its DEF
      -
    * - DEF
      - the same layout, as the flow wrote it
      - in OpenROAD, with the set-up's technology LEF and the cell and SRAM LEF views, against the netlist and the outline
-     - 165,974 instances and 63,075 fill cells, every instance of the netlist present, no message
+     - 171,431 instances and 41,190 fill cells, every instance of the netlist present, no message
    * - GDS
      - the flow's merge of the layout with the kit's cell and SRAM layouts, the file that the sign-off reads
      - in KLayout, for one top cell of the frozen size, a layout for every cell of the netlist, only the kit's layers, and a label over a pin shape for every port
-     - 336 cells, 59 of them used by the netlist, 36 layers, 465 labels
+     - 338 cells, 60 of them used by the netlist, 36 layers, 465 labels
    * - LEF
      - the database, abstract with each occupied layer obstructed over the outline
      - in OpenROAD with the kit's technology LEF, against the pin sides, layers and order above, the obstructions and the supply pins
@@ -267,7 +267,7 @@ Hand-off views
    * - SPEF, slow, typical and fast
      - the database, extracted with the kit's nominal rules, every capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast corner as the sign-off's corners are
      - with the netlist in OpenSTA, for a net without parasitics
-     - every net annotated but 94 outputs that drive nothing
+     - every net annotated but 87 outputs that drive nothing
    * - SDC, functional and shift
      - the committed constraints of each mode, with the register nearest each clock's mean arrival named in place of the sign-off's helper that finds it
      - with the netlist and parasitics in OpenSTA, at the slow and fast corners
@@ -284,27 +284,27 @@ The timing read-back prints its worst slack beside the flow's own figure, which 
      - Hold WNS, read back (ns)
      - Hold WNS, flow (ns)
    * - functional, slow
-     - -0.946
-     - -0.947
-     - +0.237
-     - +0.237
+     - -1.120
+     - -1.121
+     - +0.130
+     - +0.130
    * - functional, fast
-     - +1.200
-     - +1.200
-     - -0.205
-     - -0.205
+     - +1.166
+     - +1.166
+     - -0.543
+     - -0.543
    * - shift, slow
-     - +7.076
-     - +6.999
-     - +0.237
-     - +0.237
+     - +6.912
+     - +6.776
+     - +0.130
+     - +0.130
    * - shift, fast
-     - +8.132
-     - +8.099
-     - -0.205
-     - -0.205
+     - +7.778
+     - +7.717
+     - -0.543
+     - -0.543
 
-The sign-off extracts the layout again with its own extractor and scales that extraction in the same way. It reads -0.792 ns of setup at the slow corner and -0.210 ns of hold at the fast corner, so the hand-off views are 0.15 ns more pessimistic on setup at the slow corner and agree on hold within 5 ps.
+The sign-off extracts the layout again with its own extractor and scales that extraction in the same way. On release 1.0 it reads -1.056 ns of setup at the slow corner and -0.548 ns of hold at the fast corner, so the hand-off views are 0.06 ns more pessimistic on setup at the slow corner and agree on hold within 5 ps.
 
 Technology set-up
 -----------------
