@@ -58,6 +58,101 @@ The margins cover the estimates only. Repair after a stage changes the netlist, 
 
 ``make stage-slack-fails`` compares the same reports with every margin at zero, which must fail, and with a margin for a stage that has no report, which must stop the comparison.
 
+Correlation record: release 1.0
+-------------------------------
+
+Release 1.0 (flow_run17, commit 0b56eae) is the first run whose every stage estimated from the table itself, so it is the first test of the table that its own data did not shape. It read the routed design before the ECO, extracted by openroad with the kit's rules and scaled to the sign-off's corners (``make rc-correlation stage-slack`` within ``make signoff``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Share of wire
+     - Table C, slow (fF/um)
+     - Extracted C, slow (fF/um)
+     - C, extracted over table
+     - R, extracted over table
+   * - Metal2
+     - 20.2%
+     - 0.1742
+     - 0.1720
+     - 0.987
+     - 1.025
+   * - Metal3
+     - 29.2%
+     - 0.1983
+     - 0.1930
+     - 0.973
+     - 1.013
+   * - Metal4
+     - 25.6%
+     - 0.1891
+     - 0.1927
+     - 1.019
+     - 1.000
+   * - Metal5
+     - 25.0%
+     - 0.1650
+     - 0.1625
+     - 0.985
+     - 1.004
+
+Over all nets extraction gave 0.991 times the table's capacitance and 1.004 times its resistance. The vias lie within 1% of the table's 20 ohm.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Check
+     - Predicted (ns)
+     - Extracted (ns)
+     - Difference (ns)
+     - Margin (ns)
+   * - placement
+     - slow setup
+     - -0.109
+     - -0.582
+     - +0.473
+     - 1.10
+   * - clock tree
+     - slow setup
+     - -0.605
+     - -0.582
+     - -0.023
+     - 0.45
+   * - clock tree
+     - slow hold
+     - +0.131
+     - +0.105
+     - +0.026
+     - 0.26
+   * - clock tree
+     - fast hold
+     - -0.577
+     - -0.554
+     - -0.023
+     - 0.16
+   * - global route
+     - slow setup
+     - -0.605
+     - -0.582
+     - -0.023
+     - 0.45
+   * - global route
+     - slow hold
+     - +0.131
+     - +0.105
+     - +0.026
+     - 0.26
+   * - global route
+     - fast hold
+     - -0.577
+     - -0.554
+     - -0.023
+     - 0.16
+
+Every prediction lies within its margin, and after the tree within 0.03 ns, well inside the margins derived from flow_run15. The margins are kept until more runs of this kind show their spread.
+
 Correlation record: flow_run15
 ------------------------------
 
