@@ -98,10 +98,6 @@ write_text $work/in/netlist.v $text
 file copy [dict get $options -stages] $work/in/stages
 
 # job
-# The layout splits each register-file row gate and history gate into copies
-# of at most eight registers, which share the gate's clock, enable and scan
-# enable (flow/global_place_post.tcl), so the job lets registers take copies
-# of their clock gate.
 set libraries [join [lmap library [dict get $options -libraries] { string cat ' [exec realpath $library] ' }] ", "]
 set job [list \
   "input_paths:" \
@@ -115,7 +111,6 @@ set job [list \
   "coarse_cells: true" \
   "clock: \['clk_core', 'clk_shadow', 'clk_fabric'\]" \
   "control_rule: off" \
-  "cloned_gates: allow" \
   "constants: {scan_en: 0}" \
   "hints: \['in/stages'\]" \
   "threads: [dict get $options -threads]" \
