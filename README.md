@@ -41,7 +41,7 @@ Open (each in signoff/pending with its best figure and cause):
 - Setup at the slow corner: -1.056 ns in the release. The ECO costs about 0.5 ns on this design, because its delay cells, legalized at 89% utilization, move hundreds of cells by over 12 rows and reroute most nets. Before the ECO the limits are the shadow check bits of the long stages, whose SEC-DED encoder now follows the stage's longest paths, the writes loop to the 512x64 WEN pins and the `mcycle` copies, and the detection loop.
 - Hold at the fast corner: -0.548 ns in the release, at shadow bank clock-gate enables that the hold padding never reached. The padding now reaches them (flow_run18: -0.309 ns routed, -0.173 ns after the ECO); the rest are the shadow check bits, where a short and a long path meet in the encoder's last gates.
 - Floorplan utilization at placement 73.8% against the project's 70%, after the revision's 1,172 more registers and 753 clock gate copies in the frozen outline.
-- The own equivalence check did not run inside the release's `make signoff` (its bad case found no NAND gate in the revised netlist); see runs/flow_run17.rst for its later runs.
+- The project's own equivalence check of the routed netlist ends INCONCLUSIVE: the 753 clock gate copies that the layout adds have no partner in the RTL. Its bad case now fails as it should. The sign-off's own equivalence and RTL-to-netlist checks pass on the same layout.
 - The frozen outline is now a locked goal on the die area, which the release meets.
 
 ## Release 1.0
@@ -58,7 +58,7 @@ FAIL  mutants      only the pending row; 26 of 30 (86.7%) and 18 of 20 (90%) cau
 SIGNOFF FAIL monywa_cluster (not signed off): 25 passed; failed: mutants, slack, electrical
 ```
 
-The release is not signed off. Its misses are setup and hold, with the figures and causes above; the electrical and mutant failures are rows of signoff/pending that the release still carried and that its own run showed to be met, and they were removed after it. Commits after 0b56eae (the hold padding of clock gate enables, shallower clock trees, the equivalence job's allowance for clock gate copies) are not part of the release; flow_run18 measures the first two.
+The release is not signed off. Its misses are setup and hold, with the figures and causes above; the electrical and mutant failures are rows of signoff/pending that the release still carried and that its own run showed to be met, and they were removed after it. Commits after 0b56eae (the hold padding of clock gate enables, shallower clock trees, the equivalence check's new bad case) are not part of the release; flow_run18 measures the first two.
 
 ## Layout of the repository
 
