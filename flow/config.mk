@@ -86,6 +86,11 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.1
 
+# eco
+# The ECO pads the extracted design at the sign-off's corners, which read
+# within 0.01 ns of the sign-off's hold on release 1.0, and keeps 0.05 ns.
+export ECO_HOLD_MARGIN = 0.05
+
 # routing
 # Timing is not repaired on the global routes: the repair there is slow and
 # judges estimated wires. The ECO stage repairs the routed, extracted design

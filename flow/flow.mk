@@ -54,7 +54,7 @@ final_config = design libraries routing
 eco_inputs = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_SDC) $(PROJECT_DIR)/flow/eco.tcl \
   $(PROJECT_DIR)/flow/shadow_hold.tcl $(PROJECT_DIR)/scripts/parasitic_corners.tcl \
   $(wildcard $(FLOW_ECO_SPEF))
-eco_config = design libraries margins routing
+eco_config = design libraries margins routing eco
 
 # The sums are written under a name of the shell's own, so that checks that
 # run side by side and each look at the stamps do not write one file.
@@ -166,7 +166,7 @@ $(FLOW_ECO_RESULTS)/6_1_fill.odb: $(FLOW_STAMPS)/eco.sum $(FLOW_RESULTS)/6_final
 	PLATFORM_DIR=$(FLOW_PLATFORM) MACROS='$(FLOW_MACROS)' PROJECT_SDC=$(FLOW_SDC) \
 	  ROUTED_DB=$(FLOW_RESULTS)/6_final.odb ECO_DB=$@ ECO_SPEF=$(FLOW_ECO_SPEF) \
 	  REPORTS_DIR=$(FLOW_WORK)/reports/ihp-sg13g2/monywa_cluster/eco \
-	  $(foreach name,SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN FILL_CELLS,$(name)='$(call config_value,$(name))') \
+	  $(foreach name,SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN ECO_HOLD_MARGIN FILL_CELLS,$(name)='$(call config_value,$(name))') \
 	  $(TIME_STAGE) $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_THREADS) $(PROJECT_DIR)/flow/eco.tcl \
 	  > $(FLOW_WORK)/logs/ihp-sg13g2/monywa_cluster/eco/6_0_eco.log 2>&1 || { tail -30 $(FLOW_WORK)/logs/ihp-sg13g2/monywa_cluster/eco/6_0_eco.log; exit 1; }
 	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_ECO_RESULTS)/6_1_fill.sdc

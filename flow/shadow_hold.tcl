@@ -31,8 +31,11 @@ proc driver_short { setup } {
 # enable pins was in its list, so no shadow gate was ever padded), and they
 # are added by their cell.
 set shadow_pins {}
+# A scan data input is padded as well: the cell delays only the chain, whose
+# shift paths have the whole period (flow_run18: SCD pins at -0.09 ns routed,
+# -0.20 ns once the ECO had moved cells beside them).
 foreach pin [all_registers -data_pins] {
-  if { [regexp {^(D|A_.*)$} [get_property $pin lib_pin_name]] } {
+  if { [regexp {^(D|SCD|A_.*)$} [get_property $pin lib_pin_name]] } {
     lappend shadow_pins $pin
   }
 }
@@ -105,7 +108,11 @@ puts "shadow hold: $added delay cells in front of shadow copies"
 # input with 4.95 ns of setup slack on the shortest path into a shadow copy
 # with 0.81 ns). The cell delays only that branch.
 set branch_added 0
-set branch_rounds [expr { [info exists ::shadow_branch_rounds] ? $::shadow_branch_rounds : 12 }]
+# Each round pads one branch of each pin, and a check bit's encoder joins
+# many short branches: behind the tree of flow_run18, twelve rounds still
+# padded 554 pins in the last and left fast hold at -0.33 ns, every pin with
+# a branch that had room. The rounds go on until no pin is left, 30 at most.
+set branch_rounds [expr { [info exists ::shadow_branch_rounds] ? $::shadow_branch_rounds : 30 }]
 for { set round 1 } { $round <= $branch_rounds } { incr round } {
   set plan {}
   set unplaced 0
