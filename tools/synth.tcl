@@ -64,6 +64,25 @@ read_rtl -top $top {*}$parameters {*}$::env(VERILOG_FILES)
 link_design $top
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC_FILE)
 
+# room for what the layout loses
+# gatesyn keeps no margin of its own and sized flow_run18's netlist to meet
+# 8.0 ns with 0.004 ns to spare, on a clock tree of 0.7 ns where the layout
+# builds 1.7 ns. The late derate of synthesis is therefore 5% over the
+# layout's. The error sample's two loops run between a falling and a rising
+# edge, and there the layout lost more (flow_run18, routed, slow corner):
+# the sample registers clock 0.25 ns after the registers that they stop,
+# the derate counts on both whole trees, and the sample's fanout to about a
+# hundred enables is buffered in layout only. Those paths therefore get
+# 0.28 ns of uncertainty more in synthesis than in the constraints; with
+# 0.4 ns more, synthesis missed its clock by 0.12 ns on a core_link slot
+# gate and would have aimed the whole clock at what it could reach.
+# Synthesis only: the layout and the sign-off time the constraints as
+# written.
+set_timing_derate -late 1.10
+set core_clocks [get_clocks {clk_core clk_shadow}]
+set_clock_uncertainty -setup 0.60 -from $core_clocks -fall_to [get_clocks clk_shadow]
+set_clock_uncertainty -setup 0.60 -fall_from [get_clocks clk_shadow] -to $core_clocks
+
 # clock gates
 # The wrappers' gates stay where the RTL put them, also those whose enable is
 # constant, since each bank of a stage has its own gate and scan enable.
