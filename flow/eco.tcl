@@ -75,6 +75,37 @@ foreach inst [$block getInsts] {
 # A step runs only where something misses, since the design repair also
 # buffers nets that break no limit (445 of them on a routed design without a
 # miss).
+# free room: the runs of filler cells in each row, which the new cells take
+set micron [$block getDbUnitsPerMicron]
+set fill_cells $::env(FILL_CELLS)
+set filler_boxes {}
+foreach inst [$block getInsts] {
+  if { [lsearch -exact $fill_cells [[$inst getMaster] getName]] >= 0 } {
+    set box [$inst getBBox]
+    dict lappend filler_boxes [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set free_runs {}
+dict for { y boxes } $filler_boxes {
+  set runs {}
+  foreach box [lsort -integer -index 0 $boxes] {
+    lassign $box x0 x1
+    if { [llength $runs] && [lindex $runs end 1] == $x0 } {
+      lset runs end 1 $x1
+    } else {
+      lappend runs [list $x0 $x1]
+    }
+  }
+  dict set free_runs $y $runs
+}
+set row_orient {}
+foreach row [$block getRows] {
+  dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
+set row_base [tcl::mathfunc::min {*}[dict keys $row_orient]]
+set row_height [expr { round(3.78 * $micron) }]
+set site_width [expr { round(0.48 * $micron) }]
+
 remove_fillers
 global_route -start_incremental
 set electrical [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count] }]
@@ -93,13 +124,189 @@ if { $electrical > 0 } {
 # new cell stands beside the pin that it drives. The general hold repair is
 # not run here: on the extracted design it took a new net for a wire of
 # none, and put a delay cell of drive 1 on a net of 0.48 pF (flow_run12).
+# The margin here is the ECO's own (ECO_HOLD_MARGIN): the extracted
+# parasitics at the sign-off's corners read within 0.01 ns of the
+# sign-off's hold on release 1.0 (flow_run17: -0.543 against -0.548 ns), so
+# the tree stage's margin, which allows for estimates, is not needed here;
+# with it the ECO padded the 1,616 ends of flow_run18 below 0.1 ns.
+set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
 if { [worst_slack -min] < $::env(HOLD_SLACK_MARGIN) } {
   set ::shadow_hold_rounds 2
   set ::shadow_branch_rounds 8
   set ::shadow_hold_routed 1
   source $::env(PROJECT_DIR)/flow/shadow_hold.tcl
 }
-detailed_placement
+
+# new cells into free room near their pins
+# Each new cell goes into the nearest run of filler sites, within 10 rows
+# and 40 um of the place that its insertion gave it, beside the pin that it
+# drives, and every other cell stays where it was routed. A cell that finds
+# no such room is taken out again and its pin left as it was. The legalizer
+# does not serve here: run over all cells at 88% utilization it moved 827
+# cells of flow_run18 by more than 12 rows and touched 174,647, so that
+# 125,963 nets were routed again and setup fell from -0.436 to -1.321 ns;
+# with the other cells locked, or free only within 24 um of a new cell, it
+# found no room on the routed layout and moved the new cells up to 1,029 um,
+# and setup fell to -6.4 ns.
+proc take_room { x y width limit } {
+  set y [expr { $::row_base + round(double($y - $::row_base) / $::row_height) * $::row_height }]
+  set best {}
+  for { set step 0 } { $step <= 10 } { incr step } {
+    foreach row_y [lsort -unique [list [expr { $y + $step * $::row_height }] [expr { $y - $step * $::row_height }]]] {
+      if { ![dict exists $::free_runs $row_y] } {
+        continue
+      }
+      set dy [expr { abs($row_y - $y) }]
+      if { [llength $best] && $dy >= [lindex $best 0] } {
+        continue
+      }
+      set index 0
+      foreach run [dict get $::free_runs $row_y] {
+        lassign $run x0 x1
+        if { $x1 - $x0 >= $width } {
+          set place [expr { min(max($x, $x0), $x1 - $width) }]
+          set place [expr { $x0 + (($place - $x0) / $::site_width) * $::site_width }]
+          set cost [expr { $dy + abs($place - $x) }]
+          if { ![llength $best] || $cost < [lindex $best 0] } {
+            set best [list $cost $row_y $index $place]
+          }
+        }
+        incr index
+      }
+    }
+  }
+  if { ![llength $best] || [lindex $best 0] > $limit } {
+    return {}
+  }
+  lassign $best cost row_y index place
+  lassign [lindex [dict get $::free_runs $row_y] $index] x0 x1
+  set pieces {}
+  if { $place > $x0 } {
+    lappend pieces [list $x0 $place]
+  }
+  if { $place + $width < $x1 } {
+    lappend pieces [list [expr { $place + $width }] $x1]
+  }
+  set runs [dict get $::free_runs $row_y]
+  dict set ::free_runs $row_y [lreplace $runs $index $index {*}$pieces]
+  return [list $place $row_y]
+}
+
+proc add_room { x0 x1 y } {
+  set runs {}
+  if { [dict exists $::free_runs $y] } {
+    set runs [dict get $::free_runs $y]
+  }
+  lappend runs [list $x0 $x1]
+  set merged {}
+  foreach run [lsort -integer -index 0 $runs] {
+    if { [llength $merged] && [lindex $merged end 1] >= [lindex $run 0] } {
+      lset merged end 1 [expr { max([lindex $merged end 1], [lindex $run 1]) }]
+    } else {
+      lappend merged $run
+    }
+  }
+  dict set ::free_runs $y $merged
+}
+
+proc cut_room { x0 x1 y } {
+  if { ![dict exists $::free_runs $y] } {
+    return
+  }
+  set runs {}
+  foreach run [dict get $::free_runs $y] {
+    lassign $run r0 r1
+    if { $r1 <= $x0 || $r0 >= $x1 } {
+      lappend runs $run
+      continue
+    }
+    if { $r0 < $x0 } {
+      lappend runs [list $r0 $x0]
+    }
+    if { $r1 > $x1 } {
+      lappend runs [list $x1 $r1]
+    }
+  }
+  dict set ::free_runs $y $runs
+}
+
+proc take_out { inst } {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach term [$output getITerms] {
+    if { [$term getInst] ne $inst } {
+      $term disconnect
+      $term connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+set limit [expr { round(40.0 * $micron) }]
+set placed 0
+set distance 0.0
+set unplaced {}
+set resized {}
+set added {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst isFixed] || [lsearch -exact $fill_cells [[$inst getMaster] getName]] >= 0 } {
+    continue
+  }
+  if { ![dict exists $before $name] } {
+    lappend added $inst
+  } elseif { [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName] } {
+    lappend resized $inst
+  }
+}
+# The design repair moves and resizes cells of its own (flow_run18: a
+# register moved by one site onto filler room), so every cell that it
+# changed gives up its old room and takes its new one.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $before $name] || [$inst isFixed] } {
+    continue
+  }
+  lassign [dict get $before $name] old_master location orient
+  if { $old_master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] } {
+    continue
+  }
+  lassign $location x y
+  add_room $x [expr { $x + [[[ord::get_db] findMaster $old_master] getWidth] }] $y
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $before $name] || [$inst isFixed] } {
+    continue
+  }
+  lassign [dict get $before $name] old_master location orient
+  if { $old_master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] } {
+    continue
+  }
+  set box [$inst getBBox]
+  cut_room [$box xMin] [$box xMax] [$box yMin]
+}
+foreach inst $added {
+  lassign [$inst getLocation] x y
+  set room [take_room $x $y [[$inst getMaster] getWidth] $limit]
+  if { ![llength $room] } {
+    lappend unplaced $inst
+    continue
+  }
+  lassign $room place row_y
+  $inst setOrient [dict get $row_orient $row_y]
+  $inst setLocation $place $row_y
+  $inst setPlacementStatus PLACED
+  set distance [expr { $distance + abs($place - $x) + abs($row_y - $y) }]
+  incr placed
+}
+foreach inst $unplaced {
+  take_out $inst
+}
+lappend report [format "%d new cells placed in free room, %.1f um from their pins on average; %d without room within 40 um taken out again" \
+  $placed [expr { $placed ? $distance / $placed / $micron : 0.0 }] [llength $unplaced]]
+lappend report "[llength $resized] cells resized by the design repair"
 check_placement -verbose
 
 # nets whose pins were added, removed, resized or moved
@@ -120,7 +327,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach name [dict keys $before] {
-  if { [$block findInst $name] eq "NULL" } {
+  if { [$block findInst $name] eq "NULL" && [lsearch -exact $fill_cells [lindex [dict get $before $name] 0]] < 0 } {
     incr changed_cells
     foreach net_name [dict get $nets_before $name] {
       dict set touched $net_name 1
