@@ -101,70 +101,57 @@ puts "shadow hold: $added delay cells in front of shadow copies"
 
 # hold on the short branch
 # Where a pin still misses hold and its own setup leaves no room, the delay
-# goes further back on a short path: at the first input pin, counted from the
-# path's start, through which every path still has room for the cell. Such
-# a pin lies on a short branch that joins the long paths later, as a
+# goes further back on its shortest path: at the last input pin, counted back
+# from the pin, through which every long path still has room for the cell.
+# Such a pin lies on a short branch that joins the long paths later, as a
 # counter's low bits do on the way to its high bits (flow_run10: a carry
 # input with 4.95 ns of setup slack on the shortest path into a shadow copy
-# with 0.81 ns), and as the stage logic of one data bit does on the way into
-# the encoder of a shadow bank's check bits. The cell delays only that
-# branch, and every copy and check bit that the branch feeds.
-# Each round takes up to eight short paths of each pin. With one path a
-# round, counted back from the pin, the tree stage of flow_run18 padded
-# 13,630 branches in twelve rounds and still left 554 pins: each check bit
-# joins many short branches in its encoder, and a cell at the encoder's
-# input serves that check bit alone. With one path a round counted back,
-# thirty rounds of the tree stage of flow_run19 padded 21,552 branches and
-# still left 219 pins.
+# with 0.81 ns). The cell delays only that branch.
 set branch_added 0
-set branch_rounds [expr { [info exists ::shadow_branch_rounds] ? $::shadow_branch_rounds : 20 }]
+# Each round pads one branch of each pin, and a check bit's encoder joins
+# many short branches: behind the tree of flow_run18, twelve rounds still
+# padded 554 pins in the last and left fast hold at -0.33 ns, every pin with
+# a branch that had room. The rounds go on until no pin is left, 30 at most.
+set branch_rounds [expr { [info exists ::shadow_branch_rounds] ? $::shadow_branch_rounds : 30 }]
 for { set round 1 } { $round <= $branch_rounds } { incr round } {
   set plan {}
   set unplaced 0
-  set missing {}
   foreach pin $shadow_pins {
     set hold [get_property $pin slack_min]
-    if { [string is double -strict $hold] && $hold < $hold_margin } {
-      lappend missing $pin
+    if { ![string is double -strict $hold] || $hold >= $hold_margin } {
+      continue
     }
-  }
-  foreach pin $missing {
-    foreach path [find_timing_paths -path_delay min -to $pin -group_path_count 8 -endpoint_path_count 8 -slack_max $hold_margin] {
-      set hold [get_property $path slack]
-      set points [get_property $path points]
-      set cell ""
-      for { set index 1 } { $index < [llength $points] - 1 } { incr index } {
-        set branch [get_property [lindex $points $index] pin]
-        if { [get_property $branch direction] ne "input" || [get_property $branch is_port] } {
-          continue
-        }
-        set setup [get_property $branch slack_max]
-        # The cell's input loads the net that drives the branch, so that
-        # net's driver must keep some setup room as well.
-        set driver_setup [get_property [get_property [lindex $points [expr { $index - 1 }]] pin] slack_max]
-        if { ![string is double -strict $setup] || [driver_short $driver_setup] } {
-          continue
-        }
-        if { $hold_margin - $hold > 0.15 && $setup >= $long_room } {
-          set cell $long_delay
-        } elseif { $setup >= $short_room } {
-          set cell $short_delay
-        }
-        if { $cell ne "" } {
-          break
-        }
-      }
-      if { $cell eq "" } {
-        incr unplaced
+    set cell ""
+    set points [get_property [lindex [find_timing_paths -path_delay min -to $pin -group_path_count 1] 0] points]
+    set reversed [lreverse [lrange $points 0 end-1]]
+    for { set index 0 } { $index < [llength $reversed] - 1 } { incr index } {
+      set branch [get_property [lindex $reversed $index] pin]
+      if { [get_property $branch direction] ne "input" || [get_property $branch is_port] } {
         continue
       }
-      set name [get_full_name $branch]
-      if { ![dict exists $plan $name] || $cell eq $long_delay } {
-        dict set plan $name [list $branch $cell]
+      set setup [get_property $branch slack_max]
+      # The cell's input loads the net that drives the branch, so that net's
+      # driver must keep some setup room as well.
+      set driver_setup [get_property [get_property [lindex $reversed [expr { $index + 1 }]] pin] slack_max]
+      if { ![string is double -strict $setup] || [driver_short $driver_setup] } {
+        continue
+      }
+      if { $hold_margin - $hold > 0.15 && $setup >= $long_room } {
+        set cell $long_delay
+      } elseif { $setup >= $short_room } {
+        set cell $short_delay
+      }
+      if { $cell ne "" } {
+        break
       }
     }
+    if { $cell eq "" } {
+      incr unplaced
+    } elseif { ![dict exists $plan [get_full_name $branch]] } {
+      dict set plan [get_full_name $branch] [list $branch $cell]
+    }
   }
-  puts "shadow hold: branch round $round, [llength $missing] pins short, [dict size $plan] delay cells, $unplaced paths without a branch with room"
+  puts "shadow hold: branch round $round, [dict size $plan] delay cells, $unplaced pins without a branch with room"
   if { [dict size $plan] == 0 } {
     break
   }
