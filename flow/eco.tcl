@@ -108,6 +108,8 @@ set site_width [expr { round(0.48 * $micron) }]
 
 remove_fillers
 global_route -start_incremental
+source $::env(PROJECT_DIR)/flow/sample_skew.tcl
+lappend report "[expr { [llength $::skew_nets] / 2 }] error samples clocked higher up the clk_shadow tree"
 set electrical [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count] }]
 lappend report "$electrical slew, capacitance and fanout misses"
 if { $electrical > 0 } {
@@ -130,6 +132,10 @@ if { $electrical > 0 } {
 # the tree stage's margin, which allows for estimates, is not needed here;
 # with it the ECO padded the 1,616 ends of flow_run18 below 0.1 ns.
 set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
+source $::env(PROJECT_DIR)/flow/setup_swap.tcl
+lappend report "$shortened delay cells made shorter in place for setup"
+source $::env(PROJECT_DIR)/flow/hold_swap.tcl
+lappend report "$swapped delay cells made longer in place for hold, $widened of them one site wider"
 if { [worst_slack -min] < $::env(HOLD_SLACK_MARGIN) } {
   set ::shadow_hold_rounds 2
   set ::shadow_branch_rounds 8
@@ -311,6 +317,9 @@ check_placement -verbose
 
 # nets whose pins were added, removed, resized or moved
 set touched {}
+foreach net_name $::skew_nets {
+  dict set touched $net_name 1
+}
 set changed_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
