@@ -216,7 +216,7 @@ An upset of a main copy in that window is taken at the next edge by both copies 
 
 An upset of a shadow copy in the window does not reach the sample of its cycle. If the field is loaded at the next edge, the shadow copy is overwritten 1.2 ns later, and the history may have taken the upset value at that shadow edge, with check bits computed before the upset, so a restore corrects it. If the field holds, its mismatch starts a rollback at the next sample, which restores the corrected history. An upset of a shadow copy whose mismatch reaches the sample causes a rollback that repairs nothing and is counted.
 
-A later sample point would shorten the window but leave less time for the writes loop (see Timing budgets).
+A later sample point would shorten the window but leave less time for the writes loop (see Timing budgets). An earlier clock at the sample registers, which the ECO may give a core whose write paths miss by more than its detection paths, lengthens that core's window by the same time, and nothing else in this section changes.
 
 Caches
 ------
@@ -362,7 +362,7 @@ The writes loop is the tightest. Its budget is derived below.
    * - left for the vote, the fan-out and the final gate
      - 1.10
 
-The vote, a fan-out over at least 0.65 mm to each macro row and the final gate are estimated at about 1.25 ns, so the loop has no margin at the estimate, and its placed and routed setup is kept in the stage slack record at every stage. The sample registers therefore sit at the center of their core's region, the core's side of ``core_link`` is placed inside the region near them, and the sample is never split into local copies. A clock gate's enable must arrive before the edge at its own clock pin, which is earlier than its registers' edge by the tree below the gate, so the register-file row gates and the history gates are kept at most one buffer level above their registers, by splitting a gate where needed. The sample registers' clock may be moved later by useful skew where the write endpoints leave room, with the reason written beside it, since a later sample also shortens the residual window.
+The vote, a fan-out over at least 0.65 mm to each macro row and the final gate are estimated at about 1.25 ns, so the loop has no margin at the estimate, and its placed and routed setup is kept in the stage slack record at every stage. The sample registers therefore sit at the center of their core's region, the core's side of ``core_link`` is placed inside the region near them, and the sample is never split into local copies. A clock gate's enable must arrive before the edge at its own clock pin, which is earlier than its registers' edge by the tree below the gate, so the register-file row gates and the history gates are kept at most one buffer level above their registers, by splitting a gate where needed. The sample registers' clock may be moved later by useful skew where the write endpoints leave room, with the reason written beside it, since a later sample also shortens the residual window. Where the write paths of a core's sample miss by more than its detection paths, the ECO may instead clock the sample registers higher up the ``clk_shadow`` tree, by whole buffer levels, until the two sides are as near equal as the levels allow: the sum of the two slacks is fixed by the loop, and the move only shares it out. The residual window of that core then opens earlier by the same time (flow_run19: core 0's sample one level up, 0.2 ns at the slow corner and about 0.1 ns at the typical corner, estimate).
 
 ``clk_shadow`` must have a duty cycle of 49% to 51% at the pins. A 1% error moves the falling edge by up to 80 ps, so the functional constraints add 0.08 ns of setup uncertainty to every path that starts or ends at the falling edge: the detection, writes and history loops. The Integration notes state the requirement for the chip.
 
