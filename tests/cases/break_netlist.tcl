@@ -84,8 +84,16 @@ foreach statement $statements {
           lappend changed "$name (SCD tied low, chain $chain)"
         }
       }
+      copy {
+        # the enable of the first clock gate copy that the layout made, tied
+        # high, so that the copy no longer equals its original
+        if { $cell eq "sg13g2_slgcp_1" && [string match {*_part1} $name] && ![llength $changed] } {
+          lset statements $index [edit $statement GATE 1'b1]
+          lappend changed "$name (GATE tied high)"
+        }
+      }
       default {
-        error "unknown fault $mode: gate, reset or cut"
+        error "unknown fault $mode: gate, reset, cut or copy"
       }
     }
   }
