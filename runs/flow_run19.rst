@@ -3,7 +3,7 @@ flow_run19: synthesis with layout margins, longer hold padding, and an ECO that 
 
 Built in ``build/flow`` with ``make final placed-report`` on 8 threads from commit e82717d, and taken through the ECO with ``make eco`` at commit acb5b82, whose tree-stage padding is that of e82717d again (c752bc3 reverts flow_run20's change). The whole sign-off of this layout ran at commit 118c439 with ``make signoff``. It differs from flow_run18 in these steps, each aimed at a cause that flow_run18 showed:
 
-- Synthesis times its netlist with a late derate 5% over the layout's and with 0.28 ns more uncertainty on the paths between a falling and a rising edge, the error sample's two loops (``tools/synth.tcl``). flow_run18's netlist met 8 ns with 4 ps to spare on a clock tree of 0.7 ns, where the layout builds 1.7 ns, and its latest path ran from the sample to the ``mcycle`` copies. With 0.4 ns more, synthesis missed its clock by 0.12 ns on a ``core_link`` slot gate; with 0.52 and 0.67 ns more (trials beside this run), by 0.19 and 0.45 ns, so that path is at the limit of its logic.
+- Synthesis times its netlist with a late derate 5% over the layout's and with 0.28 ns more uncertainty on the paths between a falling and a rising edge, the error sample's two loops (``tools/synth.tcl``). flow_run18's netlist met 8 ns with 4 ps to spare on a clock tree of 0.7 ns, where the layout builds 1.7 ns, and its latest path ran from the sample to the ``mcycle`` copies. With 0.4 ns more, synthesis missed its clock by 0.12 ns on a ``core_link`` slot gate; with 0.48 and 0.63 ns more (trials beside this run), by 0.19 and 0.45 ns, so that path is at the limit of its logic.
 - The tree stage's hold padding runs up to 30 rounds on short branches instead of 12, and also pads scan data inputs.
 - The ECO keeps its own hold margin of 0.05 ns, since its extracted parasitics at the sign-off's corners read within 0.01 ns of the sign-off's hold on release 1.0.
 - The ECO places every new cell in the filler room nearest its pin, within 40 um, and leaves every other cell where it was routed; a cell without such room is taken out again. Legalizing all cells (flow_run18) moved 827 cells by more than 12 rows and cost 0.9 ns of setup. With the other cells locked, or free only within 24 um of a new cell, the legalizer found no room on the routed layout and moved new cells up to 1,029 um (setup -6.4 ns on flow_run18's routed design, trials eco19 and eco19b). On flow_run18's routed design the new ECO kept setup at -0.435 ns.
