@@ -97,4 +97,23 @@ Other misses
 
 After the ECO the worst setup paths are shadow copies of ``minstret`` (-0.379 ns) and of the divider state (-0.37 ns): their main copies meet setup, but the tree stage put delay cells for hold on their long paths (1.4 ns of them on ``minstret``'s, two behind its 64-bit incrementer, three on a branch that the routed incrementer now makes long), where the estimate before routing still showed room. The ECO made 176 such cells shorter where hold had room; ``minstret``'s have none. At the fast corner the misses are the shadow check bits of the fetch, decode-to-execute and execute-to-memory registers (-0.14 ns), whose encoder joins many short branches with the stage's long paths.
 
-Not checked on this run beyond the whole sign-off (flow_run19 sign-off below, once it has run): nothing else.
+Whole sign-off
+--------------
+
+``make signoff`` ran at commit 118c439 on the build above (the flow found every stage up to date and did not run again), with the sign-off command (version 1.6d) on 8 jobs, the hand-off views and the project's own checks side by side. It took 2 h 17 min 31 s; the sign-off command's largest process was seen at 10.3 GB (one sample with ps, not a measured peak). Commits made while it ran changed only records, the specification's text and the project's own equivalence check, not the flow's inputs. The report, shortened (runs/signoff.csv has its figures)::
+
+    PASS  lock, design, size, structure, equiv, bench (16 of 16), placement, antenna, crossings,
+          coverage, grid, lvs (12 of 12), drc, macros, gatesim (22 of 22), power, rtl, routing, ir,
+          mutants, electrical (19 of 19), parasitics, corners, exceptions, constrained, clocks, sdc, goals
+    OPEN  slack        33 of 36 items passed
+            fail setup/func/slow_1p08V_125C: -0.31805 ns, g_core[0] sample_copy[0]/Q to
+                 g_core[0].u_core.data_cache.data_macro.macro/A_WEN; 1105 of 38411 endpoints, 92 ns in all
+            fail hold/func/fast_1p32V_m40C: -0.16231 ns, g_core[1] register_file.row[1].high_bits[21]/Q to
+                 g_core[1] decode_stage.execute_register.shadow_check_high[25]/D; 104 endpoints, 4.726 ns in all
+            fail hold/shift/fast_1p32V_m40C: -0.16229 ns, the same path; 104 endpoints
+    SIGNOFF OPEN monywa_cluster (not signed off): 28 passed; open: slack; not applicable: frozen, rebuilt,
+          levels, faults, record
+
+Every miss is a row of signoff/pending, so the verdict is OPEN, not PASS: the block is not signed off. Against release 1.0 (flow_run17) setup went from -1.056 to -0.318 ns (3,979 to 1,105 endpoints) and hold from -0.548 to -0.162 ns (88 to 104 endpoints), and the typical-corner hold misses are gone. The sign-off's setup figure is 0.06 ns better than the flow's own (-0.379 ns), its hold figure 0.02 ns worse (-0.143 ns). Power on the workload is 106.3 mW at the typical corner, static IR drop 0.063% on VDD and 0.046% on VSS, DRC 0 over 590 rules, mutants 26 of 30 (86.7%) and 18 of 20 in control (90%), coverage 99.3% of lines and 98.6% of branches.
+
+The project's own checks ran beside it (``ci-own``): floorplan (fails as listed: 73.9% placed, 3 and 12 cells outside their halves), clock insertion (+0.010 ns fast), four-state, scan shift, RC correlation (C 0.960 to 0.981, R within 2.1% on Metal2 to Metal5), stage slack (7 of 7 within their margins) and every bad case passed as stated. The equivalence check ran with the gate copies merged, which had been committed during the run, and passed; its pending row, still present at that moment, made ``ci-own`` fail, and was removed after. Both of its bad cases were run again afterwards with ``make equivalence-fails`` and failed as they should. The hand-off views were written and read back: the netlist, parasitics and constraints in STA give setup -0.378 ns and hold -0.143 ns in the functional mode, beside the flow's -0.379 and -0.143 ns.
