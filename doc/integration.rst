@@ -3,7 +3,7 @@ Integration
 
 ``monywa_cluster`` is delivered as a hard block, a rectangle of 1.5:1 with its long side east to west, holding two self-checking RV32IM cores with their caches, the shared unit that connects them to the memory controller, and two pipeline stages of the packet I/O block's 144-bit path. The memory controller sits against the north edge. The packet I/O path enters on the west edge and leaves on the east edge. This document states what the chip must provide and what it may rely on. The packets of the memory link are specified in the Interface document, and the block's structure and timing derivations are in the plan.
 
-The hand-off views, their read-back and the status below are those of release 1.0 (flow_run17, commit 0b56eae). Figures marked flow_run15 come from the earlier design of record at commit 8886eaf, whose pins, outline, grid and pass-through are those of the release; its clock and timing figures are superseded by the release's where both are given.
+The hand-off views, their read-back and the status below are those of release 1.0 (flow_run17, commit 0b56eae), and the status section also gives those of the later design of record, flow_run19. Figures marked flow_run15 come from the earlier design of record at commit 8886eaf, whose pins, outline, grid and pass-through are those of the release; its clock and timing figures are superseded by the release's where both are given.
 
 Outline and layers
 ------------------
@@ -225,6 +225,8 @@ Scan
 
 Status of the design
 --------------------
+
+The design of record after release 1.0 is flow_run19 (flow inputs of commit 118c439), which has the same pins, outline, grid, pass-through and clock constraints. It is not signed off either: its whole sign-off run misses setup at the slow corner by 0.318 ns (1,105 of 38,411 endpoints, at the error sample's write paths first) and hold at the fast corner by 0.162 ns (104 endpoints, at shadow check bits), in both modes, and passes every other check, among them every slew, capacitance and fanout item, DRC, LVS, antennas, the grid and IR drop (0.063% at 106.3 mW). The hold misses lie on paths from ``clk_core`` into ``clk_shadow`` registers, so the block still leaves no room for a lag error between the two core clocks. Its hand-off views were written and read back by the same ``make signoff``: 171,431 instances and 38,054 fill cells in the DEF, 463 signal pins and the supplies in the LEF, 338 cells and 465 labels in the GDS, every corner's Liberty, and in STA the netlist with its parasitics and constraints at -0.378 ns setup and -0.143 ns hold in the functional mode, beside the flow's -0.379 and -0.143 ns. The table of views below gives release 1.0's figures.
 
 Release 1.0 is not signed off. Its whole sign-off run (flow_run17) misses setup at the slow corner by 1.056 ns (3,979 of 37,953 endpoints) and hold at the fast corner by 0.548 ns (88 endpoints) and at the typical corner by 0.120 ns (3 endpoints), in both modes. Every slew, capacitance and fanout item passes, and so do DRC, LVS, antennas, the grid, IR drop (0.050% at 97.1 mW), crossings and equivalence of the netlists. The hold misses lie on paths from ``clk_core`` into shadow bank clock-gate enables, so the block leaves no room for a lag error between the two core clocks yet.
 
