@@ -149,7 +149,7 @@ Rollback sequence
 
 Suppose that the registers captured at core edge j mismatch, through an upset of a main or shadow copy, a transient caught by one copy only, or a path that reached the main copy late. The sample taken at j + 5.2 ns is then set, and it must act before two edges:
 
-* Core edge j+1, at every write into storage without a shadow. These are the register-file write, the WEN of every cache SRAM (stores, refills and invalidation), every write by the core into ``core_link``, and the counter's load of a CSR write of ``mcycle``.
+* Core edge j+1, at every write into storage without a shadow. These are the register-file write, every write of a cache SRAM (stores, refills and invalidation), every write by the core into ``core_link``, and the counter's load of a CSR write of ``mcycle``. A cache SRAM's write is stopped through its bit mask (see Writes into storage without a shadow).
 * Shadow edge j+1, 1.2 ns after core edge j+1, at the gate of every history bank, so that the history does not take the shadow copies of edge j.
 
 The sample does not stop the main and shadow banks or the SRAM reads. The core then goes through the edges below, where V(k) is the value that a main copy holds after core edge k. The history column gives what happens at the shadow edge 1.2 ns after the core edge of its row.
@@ -170,12 +170,12 @@ The sample does not stop the main and shadow banks or the SRAM reads. The core t
    * - j+1, freeze
      - not stopped, capture values computed from V(j), which the restore discards, freeze flag set
      - closed by the sample
-     - not stopped for reads (MEN), WEN held low by the sample
+     - not stopped for reads (MEN), bit mask held empty by the sample
      - blocked by the sample, one error event sent to the shared unit
    * - j+2, restore
      - the freeze flag selects the corrected history V(j-1) into every main copy, the shadow copies take the same value and its check bits 1.2 ns later, resume flag set
      - closed by the freeze flag
-     - read the address in the restored last-read register, WEN held low by the freeze flag
+     - read the address in the restored last-read register, bit mask held empty by the freeze flag
      - blocked by the freeze flag
    * - j+3, resume
      - capture V(j) again
@@ -194,7 +194,9 @@ The sample taken at j+2 + 5.2 ns checks the restored state. If it is set, edge j
 Writes into storage without a shadow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The cache SRAMs, the register file, the core's side of ``core_link`` and ``mcycle`` have no shadow. Every write into them takes its address, data and enables straight from ``stage_register`` main outputs, gated only by the voted sample and the freeze flag. The sample blocks the writes of edge j+1 and the freeze flag those of edge j+2. The writes of edge j were computed from V(j-1), so the resume edge repeats them with the same value at the same address. These are under a hundred enables a core: 31 register-file row enables, six macro WEN pins, four ``core_link`` request slots and the two halves of ``mcycle``.
+The cache SRAMs, the register file, the core's side of ``core_link`` and ``mcycle`` have no shadow. Every write into them takes its address, data and enables straight from ``stage_register`` main outputs, gated only by the voted sample and the freeze flag. The sample blocks the writes of edge j+1 and the freeze flag those of edge j+2. The writes of edge j were computed from V(j-1), so the resume edge repeats them with the same value at the same address. These are under a hundred enables a core: 31 register-file row enables, the bit masks of the six macros (per way, so two to five enables a macro), four ``core_link`` request slots and the two halves of ``mcycle``. The sample meets each of them at its last gate: the request that the enable gates (a row, a slot, a way, a CSR write of ``mcycle``) is kept as a net of its own in the RTL, so that synthesis cannot fold the sample deeper into the logic, and the counter's two sums are kept apart from the selection between them.
+
+A cache SRAM write keeps MEN and WEN as the write register asks and is stopped by an empty bit mask. At the slow corner the bit mask's setup time is negative (-1.10 to -0.31 ns on the 512x64 and 64x64 macros, -0.79 to -0.05 ns on the 512x16), where WEN's is -0.22 to 0.97 ns (the kit's Liberty); at the slews of flow_run19 (WEN setup 0.53 ns) the mask leaves the writes loop about 1.2 ns more than WEN did. A write with an empty mask changes no bit, and its output is what the access gives without WEN: the word at the address where REN is set (the kit's model returns the merged word, which is then the stored one), and the last word read where it is not. This is the same as the write that the sample stopped through WEN in the earlier form, so the sequence, the restore and the replay are unchanged.
 
 Every cache SRAM write comes from the store pending register or from the refill registers. A read of a word that the pending register holds merges the pending data, so a read repeated after the write returns what the original read returned. Reads may take their address from logic, because the SRAM request register captures the same net at the same edge, and a transient on that net makes its copies disagree. The word address is folded into the data check bits and the set index into the tag parity, so an access to the wrong word or the wrong set is detected.
 
@@ -353,16 +355,16 @@ The writes loop is the tightest. Its budget is derived below.
      - -0.10
    * - clock-to-output of a sample register
      - -0.45
-   * - WEN setup of the 512x64 macro, up to
-     - -0.60
+   * - setup of the write enable at its endpoint: a register-file row gate or ``core_link`` slot gate (latch), an ``mcycle`` flop, or a macro's bit mask (negative), up to
+     - -0.35
    * - left at a 50% duty cycle
-     - 1.18
+     - 1.43
    * - duty-cycle allowance of ``clk_shadow`` (1% of 8.0 ns)
      - -0.08
    * - left for the vote, the fan-out and the final gate
-     - 1.10
+     - 1.35
 
-The vote, a fan-out over at least 0.65 mm to each macro row and the final gate are estimated at about 1.25 ns, so the loop has no margin at the estimate, and its placed and routed setup is kept in the stage slack record at every stage. The sample registers therefore sit at the center of their core's region, the core's side of ``core_link`` is placed inside the region near them, and the sample is never split into local copies. A clock gate's enable must arrive before the edge at its own clock pin, which is earlier than its registers' edge by the tree below the gate, so the register-file row gates and the history gates are kept at most one buffer level above their registers, by splitting a gate where needed. The sample registers' clock may be moved later by useful skew where the write endpoints leave room, with the reason written beside it, since a later sample also shortens the residual window. Where the write paths of a core's sample miss by more than its detection paths, the ECO may instead clock the sample registers higher up the ``clk_shadow`` tree, by whole buffer levels, until the two sides are as near equal as the levels allow: the sum of the two slacks is fixed by the loop, and the move only shares it out. The residual window of that core then opens earlier by the same time (flow_run19: core 0's sample one level up, 0.2 ns at the slow corner and about 0.1 ns at the typical corner, estimate).
+The vote, a fan-out over at least 0.65 mm to each macro row and the final gate are estimated at about 1.25 ns, so the loop has about 0.1 ns of margin at the estimate. The layout takes more: on flow_run19 the tree clocked the macros 0.7 to 0.9 ns before the sample registers, since their read paths need the early clock, and clock gates 0.4 to 0.8 ns before them, by the tree below the gate; with WEN as the macros' endpoint the loop missed by 0.42 to 0.59 ns routed. The bit mask's setup takes back most of the macros' share, and its placed and routed setup is kept in the stage slack record at every stage. The sample registers therefore sit at the center of their core's region, the core's side of ``core_link`` is placed inside the region near them, and the sample is never split into local copies. A clock gate's enable must arrive before the edge at its own clock pin, which is earlier than its registers' edge by the tree below the gate, so the register-file row gates, the ``core_link`` request slot gates and the history gates are kept at most one buffer level above their registers, by splitting a gate where needed. The sample registers' clock may be moved later by useful skew where the write endpoints leave room, with the reason written beside it, since a later sample also shortens the residual window. Where the write paths of a core's sample miss by more than its detection paths, the ECO may instead clock the sample registers higher up the ``clk_shadow`` tree, by whole buffer levels, until the two sides are as near equal as the levels allow: the sum of the two slacks is fixed by the loop, and the move only shares it out. The residual window of that core then opens earlier by the same time (flow_run19: core 0's sample one level up, 0.2 ns at the slow corner and about 0.1 ns at the typical corner, estimate).
 
 ``clk_shadow`` must have a duty cycle of 49% to 51% at the pins. A 1% error moves the falling edge by up to 80 ps, so the functional constraints add 0.08 ns of setup uncertainty to every path that starts or ends at the falling edge: the detection, writes and history loops. The Integration notes state the requirement for the chip.
 

@@ -305,8 +305,10 @@ module core_csr
   // without a shadow: it is registered in a protected field first and reaches
   // the counter at the next edge, unless the error sample or the freeze flag
   // blocks it. A read in between sees the written value.
+  (* keep *) logic cycle_write_request;
   logic cycle_write_now;
-  logic [63:0] cycle_written;
+  (* keep *) logic [63:0] cycle_written;
+  (* keep *) logic [63:0] cycle_counted;
   logic [63:0] cycle_next;
 
   stage_register #(
@@ -329,10 +331,13 @@ module core_csr
   assign mcycle[31:0] = cycle_write.low ? cycle_write.data : cycle_count[31:0];
   assign mcycle[63:32] = cycle_write.high ? cycle_write.data : cycle_count[63:32];
 
-  // The sample arrives late in the cycle, so it selects between two sums.
-  assign cycle_write_now = (cycle_write.low || cycle_write.high) && protection.storage_write_enable;
+  // The sample arrives late in the cycle, so it selects between two sums,
+  // which are kept apart from the selection so that it is the last gate.
+  assign cycle_write_request = cycle_write.low || cycle_write.high;
+  assign cycle_write_now = cycle_write_request && protection.storage_write_enable;
   assign cycle_written = mcycle + 64'd1;
-  assign cycle_next = cycle_write_now ? cycle_written : cycle_count + 64'd1;
+  assign cycle_counted = cycle_count + 64'd1;
+  assign cycle_next = cycle_write_now ? cycle_written : cycle_counted;
 
   tmr_register #(
     .WIDTH(64)

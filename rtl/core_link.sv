@@ -178,18 +178,23 @@ module core_link
   );
 
   // request slots, written straight from the request register
-  logic slot_write;
+  logic write_allowed;
   logic [SLOT_WIDTH-1:0] slots [LINK_SLOTS];
 
-  assign slot_write = request.packet.valid && protection.storage_write_enable;
+  assign write_allowed = protection.storage_write_enable;
 
   for (genvar slot = 0; slot < LINK_SLOTS; slot++) begin : request_slot
+    (* keep *) logic slot_request;
     logic slot_clock;
     logic [SLOT_WIDTH-1:0] stored;
 
+    // The error sample arrives late in the cycle, so it meets the slot's
+    // request at the last gate before the slot's clock gate.
+    assign slot_request = request.packet.valid && write_pointer[1:0] == 2'(slot);
+
     clock_gate gate (
       .clk(clk_core),
-      .enable(slot_write && write_pointer[1:0] == 2'(slot)),
+      .enable(slot_request && write_allowed),
       .scan_en(protection.scan_en),
       .gated_clk(slot_clock)
     );

@@ -561,6 +561,9 @@ module dcache
   logic read_now;
   logic data_write_now;
   logic tag_write_now;
+  logic data_write_request;
+  logic tag_write_request;
+  logic write_allowed;
   logic data_access;
   logic tag_access;
   logic [8:0] read_row;
@@ -580,10 +583,13 @@ module dcache
   assign tag_write_now = write_now && write.tag_write;
   assign macro_address = protection.restore ? last_read_history : (write.valid ? write.address : read_row);
 
-  // MEN follows the write register alone, and only WEN waits for the error
-  // sample, as in the instruction cache.
-  assign data_access = read_now || (write.valid && write.data_write);
-  assign tag_access = read_now || (write.valid && write.tag_write);
+  // MEN and WEN follow the write register alone, and only the bit mask waits
+  // for the error sample, as in the instruction cache.
+  assign data_write_request = write.valid && write.data_write;
+  assign tag_write_request = write.valid && write.tag_write;
+  assign write_allowed = protection.storage_write_enable;
+  assign data_access = read_now || data_write_request;
+  assign tag_access = read_now || tag_write_request;
 
   stage_register #(
     .WIDTH(9),
@@ -625,14 +631,14 @@ module dcache
   );
 
   assign data_in = {write.word[31:1], write.word[0] ^ data_armed, write.word[31:1], write.word[0] ^ data_armed};
-  assign data_mask = {{32{write.way[1]}}, {32{write.way[0]}}};
+  assign data_mask = {{32{write.way[1] && write_allowed}}, {32{write.way[0] && write_allowed}}};
   assign tag_in = {9'd0, write.tag_parity ^ tag_armed, write.tag_valid, write.tag, 8'd0, write.lru, write.tag_parity ^ tag_armed, write.tag_valid, write.tag};
-  assign tag_mask = {9'd0, {23{write.way[1]}}, 8'd0, write.lru_write, {23{write.way[0]}}};
+  assign tag_mask = {9'd0, {23{write.way[1] && write_allowed}}, 8'd0, write.lru_write && write_allowed, {23{write.way[0] && write_allowed}}};
 
   sram_512x64 data_macro (
     .clk(clk_core),
     .enable(data_access),
-    .write(data_write_now),
+    .write(data_write_request),
     .read(read_now),
     .address(macro_address),
     .write_data(data_in),
@@ -643,18 +649,18 @@ module dcache
   sram_512x16 check_macro (
     .clk(clk_core),
     .enable(data_access),
-    .write(data_write_now),
+    .write(data_write_request),
     .read(read_now),
     .address(macro_address),
     .write_data({2'b00, write.check, write.check}),
-    .write_mask({2'b00, {7{write.way[1]}}, {7{write.way[0]}}}),
+    .write_mask({2'b00, {7{write.way[1] && write_allowed}}, {7{write.way[0] && write_allowed}}}),
     .read_data(check_out)
   );
 
   sram_64x64 tag_macro (
     .clk(clk_core),
     .enable(tag_access),
-    .write(tag_write_now),
+    .write(tag_write_request),
     .read(read_now),
     .address(macro_address[8:3]),
     .write_data(tag_in),

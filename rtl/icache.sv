@@ -361,6 +361,9 @@ module icache
   logic read_now;
   logic data_write_now;
   logic tag_write_now;
+  logic data_write_request;
+  logic tag_write_request;
+  logic write_allowed;
   logic data_access;
   logic tag_access;
   logic [8:0] macro_address;
@@ -382,11 +385,17 @@ module icache
   assign tag_write_now = write.valid && write.tag_write && protection.storage_write_enable;
   assign macro_address = protection.restore ? last_read_history : (write.valid ? write.address : fetch_address[10:2]);
 
-  // MEN follows the write register alone, and only WEN waits for the error
-  // sample. A blocked write leaves MEN set with WEN and REN low, which is no
-  // access.
-  assign data_access = read_now || (write.valid && write.data_write);
-  assign tag_access = read_now || (write.valid && write.tag_write);
+  // MEN and WEN follow the write register alone, and only the bit mask waits
+  // for the error sample: the mask's setup at the macro is about 1.3 ns
+  // shorter than WEN's at the slow corner. A blocked write leaves MEN and WEN
+  // set with an empty mask, which changes no bit, and the output is then what
+  // the same access gives without WEN: the word read where REN is set, and
+  // the last word read where it is not.
+  assign data_write_request = write.valid && write.data_write;
+  assign tag_write_request = write.valid && write.tag_write;
+  assign write_allowed = protection.storage_write_enable;
+  assign data_access = read_now || data_write_request;
+  assign tag_access = read_now || tag_write_request;
 
   stage_register #(
     .WIDTH(9),
@@ -429,14 +438,14 @@ module icache
   );
 
   assign data_in = {write.word[31:1], write.word[0] ^ data_armed, write.word[31:1], write.word[0] ^ data_armed};
-  assign data_mask = {{32{write.way[1]}}, {32{write.way[0]}}};
+  assign data_mask = {{32{write.way[1] && write_allowed}}, {32{write.way[0] && write_allowed}}};
   assign tag_in = {9'd0, write.tag_parity ^ tag_armed, write.tag_valid, write.tag, 8'd0, write.lru, write.tag_parity ^ tag_armed, write.tag_valid, write.tag};
-  assign tag_mask = {9'd0, {23{write.way[1]}}, 8'd0, write.lru_write, {23{write.way[0]}}};
+  assign tag_mask = {9'd0, {23{write.way[1] && write_allowed}}, 8'd0, write.lru_write && write_allowed, {23{write.way[0] && write_allowed}}};
 
   sram_512x64 data_macro (
     .clk(clk_core),
     .enable(data_access),
-    .write(data_write_now),
+    .write(data_write_request),
     .read(read_now),
     .address(macro_address),
     .write_data(data_in),
@@ -447,18 +456,18 @@ module icache
   sram_512x16 check_macro (
     .clk(clk_core),
     .enable(data_access),
-    .write(data_write_now),
+    .write(data_write_request),
     .read(read_now),
     .address(macro_address),
     .write_data({2'b00, write.check, write.check}),
-    .write_mask({2'b00, {7{write.way[1]}}, {7{write.way[0]}}}),
+    .write_mask({2'b00, {7{write.way[1] && write_allowed}}, {7{write.way[0] && write_allowed}}}),
     .read_data(check_out)
   );
 
   sram_64x64 tag_macro (
     .clk(clk_core),
     .enable(tag_access),
-    .write(tag_write_now),
+    .write(tag_write_request),
     .read(read_now),
     .address(macro_address[8:3]),
     .write_data(tag_in),

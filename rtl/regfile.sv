@@ -11,24 +11,28 @@ module regfile
 );
 
   logic [38:0] rows [32];
-  logic write_enable;
+  logic write_allowed;
   logic inject_selected;
 
   // The write comes straight from the write-back register, so a repeated
   // write after a rollback writes the same word again.
-  assign write_enable = write.valid && write.rd != 5'd0 && protection.storage_write_enable;
+  assign write_allowed = protection.storage_write_enable;
   assign inject_selected = protection.inject.valid && protection.inject.copy == COPY_REGISTER_FILE;
 
   assign rows[0] = '0;
 
   for (genvar index = 1; index < 32; index++) begin : row
+    (* keep *) logic row_request;
     logic row_enable;
     logic row_clock;
     logic inject_row;
     logic low_bit;
     logic [38:1] high_bits;
 
-    assign row_enable = write_enable && write.rd == 5'(index);
+    // The error sample arrives late in the cycle, so it meets each row's
+    // request at the last gate before the row's gate and bit 0.
+    assign row_request = write.valid && write.rd == 5'(index);
+    assign row_enable = row_request && write_allowed;
     assign inject_row = inject_selected && protection.inject.field == 8'(index);
 
     clock_gate gate (
