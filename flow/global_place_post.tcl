@@ -17,13 +17,15 @@ foreach region [$block getRegions] {
 # the chains by location, so that both follow the registers' final places.
 source $::env(PROJECT_DIR)/flow/sram_capture.tcl
 
-# register-file row gates and history gates split
+# register-file row gates, core_link request slot gates and history gates split
 # The enable of a register-file row gate is timed against the gate's own
 # clock pin, which is earlier than its registers' by the tree below the gate,
 # and the writes loop from the error sample has no time to spare. A gate of
 # more than eight registers got a buffer behind it and a level of leaf
 # buffers below that (flow_run15), two levels, and so does a gate whose
-# registers lie far apart. Such a gate, and each history gate alike, is
+# registers lie far apart. The core_link request slot gates, which the
+# sample stops as well, clocked 0.35 ns before the row gates' copies and
+# missed by more (flow_run19). Such a gate, and each history gate alike, is
 # copied here, after the SRAM capture registers have moved, so that each copy
 # clocks at most eight registers within 200 um, which the tree serves with at
 # most one buffer. The copies share the gate's clock, enable and scan enable,
@@ -50,7 +52,7 @@ set split_gates 0
 set gate_copies 0
 foreach inst [$block getInsts] {
   set name [string map { \\ {} } [$inst getName]]
-  if { ![regexp {\.register_file\.row.*\.gate\.latch_gate$|\.history_gate\.latch_gate$} $name] } {
+  if { ![regexp {\.register_file\.row.*\.gate\.latch_gate$|\.link\.request_slot.*\.gate\.latch_gate$|\.history_gate\.latch_gate$} $name] } {
     continue
   }
   set output [[$inst findITerm GCLK] getNet]
@@ -93,6 +95,6 @@ foreach inst [$block getInsts] {
   }
   incr split_gates
 }
-puts "clock gates: $split_gates register-file row and history gates split, $gate_copies copies added"
+puts "clock gates: $split_gates register-file row, request slot and history gates split, $gate_copies copies added"
 
 source $::env(PROJECT_DIR)/flow/scan_stitch.tcl
