@@ -109,7 +109,7 @@ set site_width [expr { round(0.48 * $micron) }]
 remove_fillers
 global_route -start_incremental
 source $::env(PROJECT_DIR)/flow/sample_skew.tcl
-lappend report "[expr { [llength $::skew_nets] / 2 }] error samples clocked higher up the clk_shadow tree"
+lappend report "$sample_raised error samples clocked higher up the clk_shadow tree, $sample_delays clock buffers put in front of error samples"
 set electrical [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count] }]
 lappend report "$electrical slew, capacitance and fanout misses"
 if { $electrical > 0 } {

@@ -17,6 +17,17 @@
 # keeps within the fanout limit of 8. The nets that lose and gain the
 # inverters are routed again with the ECO. This moves slack between the two
 # halves of one loop and never adds to either.
+#
+# Where the detection paths miss by more than the write paths, the sample's
+# clock goes later instead (the specification, Timing budgets): a clock
+# buffer of drive 4 at a time is put between the tree and the inverters, up
+# to three, as long as each leaves the worse of the two sides better than
+# before; one that does not is taken out again. A later sample also shortens
+# the residual window. The new buffers go into free room like every other
+# new cell of the ECO, or are taken out where there is none.
+set sample_delay_cell sg13g2_buf_4
+set sample_delays 0
+set sample_raised 0
 proc sample_worst { args } {
   set paths [find_timing_paths -path_delay max -group_path_count 1 {*}$args]
   if { [llength $paths] == 0 } {
@@ -88,6 +99,42 @@ dict for { core cells } $samples {
     }
   }
   set line [format "sample skew: %s detection %.3f ns, writes %.3f ns" $core $detection $writes]
+  if { $best_pin eq "" && $writes - $detection > 0.04 } {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set worst [expr { min($detection, $writes) }]
+    set delayed 0
+    while { $delayed < 3 } {
+      set first_input [lindex $inverter_inputs 0]
+      set previous_net [$block findNet [get_full_name [get_nets -of_objects $first_input]]]
+      lassign [[sta::sta_to_db_pin $first_input] getAvgXY] found x y
+      insert_buffer -buffer_cell $sample_delay_cell -load_pins $inverter_inputs \
+        -location [list [expr { double($x) / $micron }] [expr { double($y) / $micron }]] \
+        -buffer_name sample_delay -net_name sample_delay
+      set buffer [sta::sta_to_db_inst [get_cells -of_objects [clock_driver $first_input]]]
+      set new_detection [sample_worst -to [get_pins -of_objects $cells -filter "name == D"]]
+      set new_writes [sample_worst -from $cells]
+      if { min($new_detection, $new_writes) <= $worst + 0.01 } {
+        set buffer_net [[$buffer findITerm X] getNet]
+        foreach pin $inverter_inputs {
+          set term [sta::sta_to_db_pin $pin]
+          $term disconnect
+          $term connect $previous_net
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $buffer_net
+        break
+      }
+      set worst [expr { min($new_detection, $new_writes) }]
+      set detection $new_detection
+      set writes $new_writes
+      incr delayed
+      lappend ::skew_nets [$previous_net getName]
+    }
+    incr sample_delays $delayed
+    puts [format "%s; %d clock buffers put in front of the sample inverters, now detection %.3f ns, writes %.3f ns" $line $delayed $detection $writes]
+    continue
+  }
   if { $best_pin eq "" } {
     puts "$line, left as built"
     continue
@@ -102,5 +149,6 @@ dict for { core cells } $samples {
     $term connect $new_db_net
   }
   lappend ::skew_nets [$old_db_net getName] [$new_db_net getName]
+  incr sample_raised
   puts [format "%s; inverters moved %d buffers up to %s, expected worst %.3f ns" $line $best_level [get_full_name $best_pin] $best_worst]
 }
