@@ -107,16 +107,12 @@ puts "shadow hold: $added delay cells in front of shadow copies"
 # counter's low bits do on the way to its high bits (flow_run10: a carry
 # input with 4.95 ns of setup slack on the shortest path into a shadow copy
 # with 0.81 ns). The cell delays only that branch.
-# A check bit's encoder joins many short branches, and a round that pads
-# only the worst path of each pin pads one branch of it: behind the tree of
-# flow_run18, twelve rounds still padded 554 pins in the last and left fast
-# hold at -0.33 ns, every pin with a branch that had room, and in flow_run19
-# the 30th round still padded 219 pins. Each round therefore takes up to
-# eight missing paths of each pin and pads the branch of each, once for all
-# paths that share it. The rounds go on until no pin is left, 30 at most.
 set branch_added 0
+# Each round pads one branch of each pin, and a check bit's encoder joins
+# many short branches: behind the tree of flow_run18, twelve rounds still
+# padded 554 pins in the last and left fast hold at -0.33 ns, every pin with
+# a branch that had room. The rounds go on until no pin is left, 30 at most.
 set branch_rounds [expr { [info exists ::shadow_branch_rounds] ? $::shadow_branch_rounds : 30 }]
-set branch_paths [expr { [info exists ::shadow_branch_paths] ? $::shadow_branch_paths : 8 }]
 for { set round 1 } { $round <= $branch_rounds } { incr round } {
   set plan {}
   set unplaced 0
@@ -125,41 +121,37 @@ for { set round 1 } { $round <= $branch_rounds } { incr round } {
     if { ![string is double -strict $hold] || $hold >= $hold_margin } {
       continue
     }
-    set paths [find_timing_paths -path_delay min -to $pin -group_path_count $branch_paths \
-      -endpoint_path_count $branch_paths -slack_max $hold_margin]
-    foreach path $paths {
-      set path_hold [get_property $path slack]
-      set cell ""
-      set reversed [lreverse [lrange [get_property $path points] 0 end-1]]
-      for { set index 0 } { $index < [llength $reversed] - 1 } { incr index } {
-        set branch [get_property [lindex $reversed $index] pin]
-        if { [get_property $branch direction] ne "input" || [get_property $branch is_port] } {
-          continue
-        }
-        set setup [get_property $branch slack_max]
-        # The cell's input loads the net that drives the branch, so that
-        # net's driver must keep some setup room as well.
-        set driver_setup [get_property [get_property [lindex $reversed [expr { $index + 1 }]] pin] slack_max]
-        if { ![string is double -strict $setup] || [driver_short $driver_setup] } {
-          continue
-        }
-        if { $hold_margin - $path_hold > 0.15 && $setup >= $long_room } {
-          set cell $long_delay
-        } elseif { $setup >= $short_room } {
-          set cell $short_delay
-        }
-        if { $cell ne "" } {
-          break
-        }
+    set cell ""
+    set points [get_property [lindex [find_timing_paths -path_delay min -to $pin -group_path_count 1] 0] points]
+    set reversed [lreverse [lrange $points 0 end-1]]
+    for { set index 0 } { $index < [llength $reversed] - 1 } { incr index } {
+      set branch [get_property [lindex $reversed $index] pin]
+      if { [get_property $branch direction] ne "input" || [get_property $branch is_port] } {
+        continue
       }
-      if { $cell eq "" } {
-        incr unplaced
-      } elseif { ![dict exists $plan [get_full_name $branch]] } {
-        dict set plan [get_full_name $branch] [list $branch $cell]
+      set setup [get_property $branch slack_max]
+      # The cell's input loads the net that drives the branch, so that net's
+      # driver must keep some setup room as well.
+      set driver_setup [get_property [get_property [lindex $reversed [expr { $index + 1 }]] pin] slack_max]
+      if { ![string is double -strict $setup] || [driver_short $driver_setup] } {
+        continue
+      }
+      if { $hold_margin - $hold > 0.15 && $setup >= $long_room } {
+        set cell $long_delay
+      } elseif { $setup >= $short_room } {
+        set cell $short_delay
+      }
+      if { $cell ne "" } {
+        break
       }
     }
+    if { $cell eq "" } {
+      incr unplaced
+    } elseif { ![dict exists $plan [get_full_name $branch]] } {
+      dict set plan [get_full_name $branch] [list $branch $cell]
+    }
   }
-  puts "shadow hold: branch round $round, [dict size $plan] delay cells, $unplaced paths without a branch with room"
+  puts "shadow hold: branch round $round, [dict size $plan] delay cells, $unplaced pins without a branch with room"
   if { [dict size $plan] == 0 } {
     break
   }
