@@ -113,29 +113,14 @@ lappend report "$sample_raised error samples clocked higher up the clk_shadow tr
 set electrical [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count] }]
 lappend report "$electrical slew, capacitance and fanout misses"
 if { $electrical > 0 } {
-  repair_design
-  # The design repair mends a fanout of nine by a buffer behind the driver,
-  # and then sizes the driver down to drive 1 (flow_run25: three inverters
-  # and a buffer of the bit-mask nets, from drive 4 or 8). Where the new
-  # buffer later finds no room and is taken out, the weak driver is left on
-  # the whole net (-1.16 ns at the 64x64 macro's bit mask). A buffer or
-  # inverter that the repair sized down gets its drive back.
-  set drive_restored 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { ![dict exists $before $name] } {
-      continue
-    }
-    set old_master [lindex [dict get $before $name] 0]
-    set new_master [[$inst getMaster] getName]
-    if { [regexp {^(sg13g2_(?:buf|inv))_([0-9]+)$} $old_master -> old_kind old_drive]
-         && [regexp {^(sg13g2_(?:buf|inv))_([0-9]+)$} $new_master -> new_kind new_drive]
-         && $old_kind eq $new_kind && $new_drive < $old_drive } {
-      $inst swapMaster [[ord::get_db] findMaster $old_master]
-      incr drive_restored
-    }
-  }
-  lappend report "$drive_restored buffers and inverters sized down by the design repair given their drive back"
+  # The design repair mended a fanout of nine by a buffer behind the driver,
+  # and then sized the driver down from drive 4 or 8 to drive 1 (flow_run25,
+  # the bit-mask nets); where the new buffer later found no room and was
+  # taken out, the weak driver was left on the whole net (-1.16 ns at the
+  # 64x64 macro's bit mask). Giving the drive back afterwards overlapped the
+  # cells that the repair had put beside it. Here the repair only resizes a
+  # cell to one of the same outline.
+  repair_design -match_cell_footprint
 }
 # Setup is not repaired here. On the routed designs of flow_run8 to
 # flow_run12 the setup repair made no setup move, and in flow_run12 it put
