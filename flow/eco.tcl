@@ -118,9 +118,14 @@ if { $electrical > 0 } {
   # the bit-mask nets); where the new buffer later found no room and was
   # taken out, the weak driver was left on the whole net (-1.16 ns at the
   # 64x64 macro's bit mask). Giving the drive back afterwards overlapped the
-  # cells that the repair had put beside it. Here the repair only resizes a
-  # cell to one of the same outline.
-  repair_design -match_cell_footprint
+  # cells that the repair had put beside it, and a repair that resizes only
+  # within a cell's footprint still did it, since every buffer shares one.
+  # The cells of the routed design are therefore held while the repair runs,
+  # which then mends with buffers alone (on flow_run25: 30 buffers, no cell
+  # of the design resized).
+  set_dont_touch [get_cells *]
+  repair_design
+  unset_dont_touch [get_cells *]
 }
 # Setup is not repaired here. On the routed designs of flow_run8 to
 # flow_run12 the setup repair made no setup move, and in flow_run12 it put
