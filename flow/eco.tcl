@@ -110,19 +110,53 @@ remove_fillers
 global_route -start_incremental
 source $::env(PROJECT_DIR)/flow/sample_skew.tcl
 lappend report "$sample_raised error samples clocked higher up the clk_shadow tree, $sample_delays clock buffers put in front of error samples"
+# A fanout over the limit is mended here by a buffer of drive 4 at the
+# centre of the driver's farthest loads, which takes as many of them as the
+# limit asks. The design repair mended such nets of flow_run25 (a fanout of
+# nine on the bit-mask nets) with chains of drive-1 buffers, sized the
+# drivers down, and took the 64x64 macro's bit mask from +0.16 to -1.16 ns.
+set fanout_limit 8
+set fanout_buffers 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getSigType] ne "SIGNAL" } {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach term [$net getITerms] {
+    if { [$term isOutputSignal] } {
+      set driver $term
+    } elseif { [$term isInputSignal] } {
+      lappend loads $term
+    }
+  }
+  if { $driver eq "" || [llength $loads] <= $fanout_limit } {
+    continue
+  }
+  lassign [$driver getAvgXY] found dx dy
+  set far {}
+  foreach load $loads {
+    lassign [$load getAvgXY] found lx ly
+    lappend far [list [expr { abs($lx - $dx) + abs($ly - $dy) }] $load $lx $ly]
+  }
+  set far [lrange [lsort -integer -decreasing -index 0 $far] 0 [expr { [llength $loads] - $fanout_limit }]]
+  set cx [expr { [tcl::mathop::+ {*}[lmap item $far { lindex $item 2 }]] / double([llength $far]) / $micron }]
+  set cy [expr { [tcl::mathop::+ {*}[lmap item $far { lindex $item 3 }]] / double([llength $far]) / $micron }]
+  set load_pins {}
+  foreach item $far {
+    set term [lindex $item 1]
+    lappend load_pins [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+  }
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $load_pins \
+    -location [list $cx $cy] -buffer_name fanout_split -net_name fanout_split
+  incr fanout_buffers
+}
+lappend report "$fanout_buffers nets over the fanout limit split by a buffer"
+# Slew and capacitance misses go to the design repair, with the cells of the
+# routed design held, so that it mends with buffers alone.
 set electrical [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count] }]
 lappend report "$electrical slew, capacitance and fanout misses"
 if { $electrical > 0 } {
-  # The design repair mended a fanout of nine by a buffer behind the driver,
-  # and then sized the driver down from drive 4 or 8 to drive 1 (flow_run25,
-  # the bit-mask nets); where the new buffer later found no room and was
-  # taken out, the weak driver was left on the whole net (-1.16 ns at the
-  # 64x64 macro's bit mask). Giving the drive back afterwards overlapped the
-  # cells that the repair had put beside it, and a repair that resizes only
-  # within a cell's footprint still did it, since every buffer shares one.
-  # The cells of the routed design are therefore held while the repair runs,
-  # which then mends with buffers alone (on flow_run25: 30 buffers, no cell
-  # of the design resized).
   set_dont_touch [get_cells *]
   repair_design
   unset_dont_touch [get_cells *]
