@@ -180,6 +180,8 @@ if { $electrical > 0 } {
 set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
 source $::env(PROJECT_DIR)/flow/setup_swap.tcl
 lappend report "$shortened delay cells made shorter in place for setup"
+source $::env(PROJECT_DIR)/flow/setup_resize.tcl
+lappend report "$resized_up buffers and inverters on missing setup paths sized up in place"
 source $::env(PROJECT_DIR)/flow/hold_swap.tcl
 lappend report "$swapped delay cells made longer in place for hold, $widened of them one site wider"
 if { [worst_slack -min] < $::env(HOLD_SLACK_MARGIN) } {

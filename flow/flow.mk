@@ -52,7 +52,7 @@ route_config = design libraries margins routing
 final_inputs = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
 final_config = design libraries routing
 eco_inputs = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_SDC) $(PROJECT_DIR)/flow/eco.tcl \
-  $(PROJECT_DIR)/flow/sample_skew.tcl $(PROJECT_DIR)/flow/setup_swap.tcl $(PROJECT_DIR)/flow/hold_swap.tcl \
+  $(PROJECT_DIR)/flow/sample_skew.tcl $(PROJECT_DIR)/flow/setup_swap.tcl $(PROJECT_DIR)/flow/setup_resize.tcl $(PROJECT_DIR)/flow/hold_swap.tcl \
   $(PROJECT_DIR)/flow/shadow_hold.tcl $(PROJECT_DIR)/scripts/parasitic_corners.tcl \
   $(wildcard $(FLOW_ECO_SPEF))
 eco_config = design libraries margins routing eco
