@@ -125,8 +125,8 @@ The faults below were found in the plan in three rounds, two before design work 
    * - 23
      - The writes loop from the falling-edge sample to the 512x64 WEN pins of both macro rows has about 1.2 ns after uncertainty, derate, mismatch, clock-to-output and WEN setup, against about 1.25 ns of vote, fan-out and gate over 0.65 mm or more. A 1% duty-cycle error of ``clk_shadow`` moves the sample by 80 ps.
      - minor
-     - The plan derives the net budget, 1.18 ns at a 50% duty cycle and 1.10 ns with the duty-cycle allowance. The sample registers sit at the center of their core's region with the core's side of ``core_link`` near them, and the sample is never split into local copies. ``clk_shadow`` must have a duty cycle of 49% to 51% at the pins, which the constraints carry as 0.08 ns of uncertainty.
-     - placed and routed setup of the writes loop at each stage, stage slack record
+     - The plan derives the net budget. The macros' writes are stopped through their bit mask, whose setup at the slow corner is negative, instead of WEN, and the sample meets every write enable at its last gate, which leaves 1.43 ns at a 50% duty cycle and 1.35 ns with the duty-cycle allowance (1.18 and 1.10 ns with WEN). The sample registers sit at the center of their core's region with the core's side of ``core_link`` near them, the register-file row gates and ``core_link`` slot gates are split so that they clock at most one buffer level above their registers, and the sample is never split into local copies. ``clk_shadow`` must have a duty cycle of 49% to 51% at the pins, which the constraints carry as 0.08 ns of uncertainty.
+     - placed and routed setup of the writes loop at each stage, stage slack record; routed loop figures of flow_run19 and flow_run25 (write slack -0.38 to -0.44 ns, then -0.10 ns in core 0)
    * - 24
      - Every rollback sets ``mcycle`` back three counts, five for a restarted sequence.
      - minor

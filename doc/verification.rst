@@ -73,7 +73,7 @@ One run can be repeated with ``+test=NAME``, and ``+trace`` prints every packet 
 Mutation testing
 ----------------
 
-The sign-off run of the lock, design, bench and mutant checks on this bench and the revised error sample caught 26 of the 30 mutants drawn over all modules (86.7%, against a bar of 85%) and 18 of the 20 drawn in control logic (90%, against 70%), and proved three more to change no output. Its eleven runs took 20.0 s of simulation together in Verilator. Coverage was not part of that run. Every survivor is one of the faults listed at the end of the next section, which no test at the ports reaches.
+The sign-off run of the lock, design, bench and mutant checks on this bench and the revised error sample caught 26 of the 30 mutants drawn over all modules (86.7%, against a bar of 85%) and 18 of the 20 drawn in control logic (90%, against 70%), and proved three more to change no output. Its eleven runs took 20.0 s of simulation together in Verilator. Coverage was not part of that run. Every survivor is one of the faults listed at the end of the next section, which no test at the ports reaches. The whole sign-off run of flow_run25, after the macros' writes were moved from WEN to the bit mask, caught 25 of 30 (83.3%, under the bar) and 18 of 20 in control: its new survivor is the error sample stuck at 1 in the instruction cache's way-0 bit mask, which no run reaches, since no bench run sets the sample at an instruction-cache refill write of way 0. The test that it needs, a monitor of every macro write against the sample and the freeze flag with a run that upsets a field during a refill, is not written yet, and the miss is listed in signoff/pending.
 
 What is not checked
 -------------------

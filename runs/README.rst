@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run of the flow at full size is listed here, with a record of its own for every run that decided something. Slack is setup slack at the slow corner (1.08 V, 125 C) with the 5% derates and 0.24 ns of setup uncertainty of the functional constraints. Up to flow_run6 it is read on the placement, with wires estimated with the generated layer RC table, and hold is read before the clock tree, with ideal clocks, so that it shows only the shadow copies' 1.2 ns requirement; overflow is then the global placer's final density overflow. From flow_run7 on, slack is read on the routed design extracted with the kit's rules, one session per corner, hold is the worst of the slow and the fast corner, and overflow is that of global routing against the real capacity of the gcell edges (against the adjusted capacity in brackets). DRC count is the router's. From flow_run16 on, the extraction is scaled as the sign-off scales it at each corner (capacitance 1.12 times at the slow corner and 0.88 times at the fast), so that slack predicts the sign-off's; flow_run15's routed design read that way gives -0.620 ns setup and -0.227 ns hold before its ECO, and -0.947 and -0.205 ns after it.
+Each run of the flow at full size is listed here, with a record of its own for every run that decided something. Slack is setup slack at the slow corner (1.08 V, 125 C) with the 5% derates and 0.24 ns of setup uncertainty of the functional constraints. Up to flow_run6 it is read on the placement, with wires estimated with the generated layer RC table, and hold is read before the clock tree, with ideal clocks, so that it shows only the shadow copies' 1.2 ns requirement; overflow is then the global placer's final density overflow. From flow_run7 on, slack is read on the routed design extracted with the kit's rules, one session per corner, hold is the worst of the slow and the fast corner, and overflow is that of global routing against the real capacity of the gcell edges (against the adjusted capacity in brackets). DRC count is the router's. From flow_run16 on, the extraction is scaled as the sign-off scales it at each corner (capacitance 1.12 times at the slow corner and 0.88 times at the fast), so that slack predicts the sign-off's; flow_run15's routed design read that way gives -0.620 ns setup and -0.227 ns hold before its ECO, and -0.947 and -0.205 ns after it. Trials that stopped before routing (flow_run23, flow_run24, flow_run27) give the slack of the stage that they reached, as their Stage column says: placement with ideal clocks, or the tree stage on estimates from the layer RC table.
 
 .. list-table::
    :header-rows: 1
@@ -270,6 +270,70 @@ Each run of the flow at full size is listed here, with a record of its own for e
      - 0
      - 0
      - 3,064,954
+   * - flow_run23 (form A)
+     - detailed placement, ideal clocks
+     - -0.023
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - 2,843,676 (synthesized)
+   * - flow_run23 (form B)
+     - detailed placement, ideal clocks
+     - -0.222
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - 2,839,679 (synthesized)
+   * - flow_run24
+     - tree stage, estimates
+     - -1.551
+     - -774.6
+     - -0.019
+     - not routed
+     - not routed
+     - not read
+   * - flow_run25
+     - routed, GDS
+     - -0.594
+     - -67.37
+     - -0.145
+     - 0 (311 tracks)
+     - 0
+     - 3,059,939
+   * - flow_run25 ECO
+     - ECO, routed, GDS
+     - -0.393
+     - -44.47
+     - -0.118
+     - 0
+     - 0
+     - 3,060,030
+   * - flow_run26 (form B)
+     - ECO on flow_run19, routed
+     - -0.373
+     - -113.5
+     - -0.144
+     - 0
+     - not read
+     - not read
+   * - flow_run26 (form C)
+     - ECO on flow_run19, routed
+     - -0.379
+     - -114.9
+     - -0.143
+     - 0
+     - not read
+     - not read
+   * - flow_run27
+     - tree stage, estimates
+     - -1.383
+     - -647.0
+     - 0.033
+     - not routed
+     - not routed
+     - not read
 
 Cell area is that of the placed standard cells up to flow_run9, and from flow_run10 on that of the routed design's standard cells (its design area less the macros). The twelve macros add 983,603 um2 in every run, in a core of 2,596.80 by 1,731.24 um (4,495,684 um2) and a die of 2,641.92 by 1,761.48 um.
 
@@ -278,6 +342,6 @@ flow_run1 to flow_run3 were repaired against constraints that had lost the shado
 .. image:: placed_flow_run15.png
    :alt: placed layout of flow_run15, core 0 in the west half and core 1 in the east half
 
-The records are flow_run1.rst (first synthesis and placement at full size), flow_run2.rst (slew limit and reset buffers taken out), flow_run3.rst (reset trees built by location), flow_run4.rst (constraints kept through the scan swap, and cells by unit), flow_run5.rst (scan chains stitched after global placement), flow_run6.rst (regions dissolved after global placement, SRAM capture registers at the pins), flow_run7.rst (clock tree, shadow phase and first routing), flow_run8.rst (shadow copies padded on their own branch, the ECO and the sign-off command's timing groups) flow_run9.rst (layer RC table scaled to extraction), flow_run10.rst (frozen outline, diodes at the SRAM inputs, the first CI dry run of the routed flow), flow_run11.rst (estimates from the extraction rules, chain 14 budgeted on its edge, the sign-off command's timing groups), flow_run12.rst (setup repair at placement, hold padding on short branches, three ways of the ECO), flow_run13.rst (flow_run13 and flow_run14: where the hold padding puts its cells) flow_run15.rst (the first whole sign-off run) and flow_run16.rst (first layout of the revised error sample, with its three loops), flow_run17.rst (release 1.0 from a clean checkout, and its whole sign-off run), flow_run18.rst (shallow clock trees and padded shadow gate enables, and the ECO's harm), flow_run19.rst (synthesis with layout margins, longer hold padding, an ECO that leaves the routed layout in place, the error sample's loop, and the whole sign-off run) flow_run20.rst (hold padding from the start of each short path, reverted) flow_run21.rst (more synthesis margin on the detection paths, which moved the error sample's miss to its write paths, and more setup room for the hold padding) and flow_run22.rst (more setup room for the hold padding alone: setup better, hold worse, not adopted).
+The records are flow_run1.rst (first synthesis and placement at full size), flow_run2.rst (slew limit and reset buffers taken out), flow_run3.rst (reset trees built by location), flow_run4.rst (constraints kept through the scan swap, and cells by unit), flow_run5.rst (scan chains stitched after global placement), flow_run6.rst (regions dissolved after global placement, SRAM capture registers at the pins), flow_run7.rst (clock tree, shadow phase and first routing), flow_run8.rst (shadow copies padded on their own branch, the ECO and the sign-off command's timing groups) flow_run9.rst (layer RC table scaled to extraction), flow_run10.rst (frozen outline, diodes at the SRAM inputs, the first CI dry run of the routed flow), flow_run11.rst (estimates from the extraction rules, chain 14 budgeted on its edge, the sign-off command's timing groups), flow_run12.rst (setup repair at placement, hold padding on short branches, three ways of the ECO), flow_run13.rst (flow_run13 and flow_run14: where the hold padding puts its cells) flow_run15.rst (the first whole sign-off run) and flow_run16.rst (first layout of the revised error sample, with its three loops), flow_run17.rst (release 1.0 from a clean checkout, and its whole sign-off run), flow_run18.rst (shallow clock trees and padded shadow gate enables, and the ECO's harm), flow_run19.rst (synthesis with layout margins, longer hold padding, an ECO that leaves the routed layout in place, the error sample's loop, and the whole sign-off run) flow_run20.rst (hold padding from the start of each short path, reverted) flow_run21.rst (more synthesis margin on the detection paths, which moved the error sample's miss to its write paths, and more setup room for the hold padding) flow_run22.rst (more setup room for the hold padding alone: setup better, hold worse, not adopted), flow_run23.rst (two RTL forms of the error sample judged at placement), flow_run24.rst (hold padding of several paths of each pin a round, reverted), flow_run25.rst (cache writes stopped through the bit mask and the sample at the last gate of every write, the ECO's fanout split and sizing, and the whole sign-off run), flow_run26.rst (more room for the ECO's hold cells, not adopted) and flow_run27.rst (the padding before the general hold repair, not adopted).
 
 No routed run meets setup. Up to flow_run10 the place and route tool estimated wires from a layer RC table that gave 8 to 26% less capacitance than extraction, so the routed design was up to 0.9 ns slower than the repairs had seen; from flow_run11 on its estimates follow the extraction rules, and routed setup is about half. From flow_run12 on, setup is repaired at placement and hold is padded on the short branches of the shadow copies' paths. The design of record, flow_run15, misses setup by 0.66 ns and fast-corner hold by 0.14 ns after its ECO by the project's extraction; its whole sign-off run is in flow_run15.rst. These misses are open.

@@ -2,31 +2,31 @@
 
 Monywa-CPU is the processor subsystem of a radiation-tolerant satellite controller, built as one hard block, `monywa_cluster`, on IHP SG13G2. It holds two RV32IM cores at 125 MHz, each with a 4 KB instruction cache and a 4 KB write-through data cache on six SRAM macros, a shared unit that connects the cores to the memory controller over one 64-bit valid/ready link, and two register stages of the packet I/O block's 144-bit pass-through. Every register between pipeline stages is compared with a shadow copy taken 1.2 ns later. A mismatch is sampled once a cycle, blocks every write that a restore could not undo, and the core restores every stage from a one-deep history under SEC-DED and repeats the lost cycle, at a cost of exactly three cycles.
 
-![Routed layout of flow_run19 after the ECO: core 0 in the west half, core 1 in the east half, instruction cache macros along the north edge and data cache macros along the south edge](runs/routed_flow_run19.png)
+![Routed layout of flow_run25 after the ECO: core 0 in the west half, core 1 in the east half, instruction cache macros along the north edge and data cache macros along the south edge](runs/routed_flow_run25.png)
 
-**The block is not signed off.** The design of record is flow_run19 (flow inputs of commit 118c439, the ECO of acb5b82). Its whole sign-off run, `make signoff` on that build, gave SIGNOFF OPEN: 28 checks pass, and the only open check is slack, on three items that signoff/pending lists with their figures and causes: setup at the slow corner and hold at the fast corner in both modes. The figures in the table come from that run unless the row names another. Release 1.0 (flow_run17, commit 0b56eae) is the last tagged hand-off; it is not signed off either (below).
+**The block is not signed off.** The design of record is flow_run25 (synthesis and placement from commit 5ea6923's inputs, the tree stage and routing from f18f1ce, the ECO from b5f3697; runs/flow_run25.rst). Its whole sign-off run, `make signoff` at commit 6e9fa84, gave SIGNOFF FAIL: 27 checks pass; slack is open on three items that signoff/pending lists (setup at the slow corner, hold at the fast corner in both modes), and the mutant check failed at 83.3% against 85% on a new survivor in the changed RTL, which was listed in signoff/pending after the run. The figures in the table come from that run unless the row names another. The earlier design of record, flow_run19, gave SIGNOFF OPEN with setup -0.318 ns and hold -0.162 ns (runs/flow_run19.rst). Release 1.0 (flow_run17, commit 0b56eae) is the last tagged hand-off; it is not signed off either (below).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| clock | 125 MHz, setup at slow 1.08 V 125 C with 5% OCV | -0.318 ns (1,105 of 38,411 ends) by the sign-off command after the ECO; -0.379 ns by the flow's own timing; best by the flow's own timing -0.304 ns (flow_run22, not adopted) | flow_run19 | open |
-| hold | slow and fast corners | fast -0.162 ns (104 ends) in both modes by the sign-off command; typical and slow met | flow_run19 | open |
-| peak throughput | 0.99 instructions per cycle per core on hits | 1.00 (lower of the two cores) | bench `test=workload`, flow_run19 sign-off | met |
-| detected error | exactly three cycles wherever it occurs | every rollback run passes with three cycles a fault, five for a restart at the restore edge | bench `rollback`, `late_upsets`, flow_run19 sign-off | met |
-| size | about 95,000 cells, NUM_CORES 2 | 106,321 synthesized cells, 17,856 registers | flow_run19 | recorded |
-| outline | 1.5:1, 62% starting utilization, fixed at RTL freeze | die 2,641.92 x 1,761.48 um (4.654 mm2, 1.4998:1), the locked goal on the die area met | flow_run19 sign-off | met |
-| routing | Metal1 to Metal5, grid on Metal5 and TopMetal1 | 0 router violations, 0 overflow on real capacity; routing, grid, DRC (590 rules) and LVS pass | flow_run19 sign-off | met |
-| clk_shadow phase | mean insertion of clk_core and clk_shadow within 100 ps | +10 ps at the slow corner and +10 ps at the fast corner | flow_run19, `make check-clock-insertion` | met |
-| IR drop | 3% per rail (block share 1.0%) | 0.063% on VDD, 0.046% on VSS, static, at 106.3 mW of workload power | flow_run19 sign-off | met |
-| RC correlation | pre-route R and C within 5% of extraction | one generated layer RC table for every stage and the hand-off: C 0.960 to 0.981, R within 2.1% on Metal2 to Metal5 | flow_run19, `make rc-correlation` | met |
-| stage margins | WNS at placement, tree and global route within each stage's margin | 7 of 7 within | flow_run19, `make stage-slack` | met |
-| floorplan | 70% at placement, overall and per core half | 73.9%, halves 75.2% and 74.8%; 3 and 12 cells outside their halves | flow_run19 | open |
-| equivalence (own) | routed netlist equal to the RTL | EQUIVALENT, with the layout's 1,211 clock gate copies proven equal to their originals and merged; both bad cases fail | flow_run19, `make equivalence` | met |
-| bench, coverage | every run passes, 90% lines and branches | 16 of 16 bench items on the RTL and the netlists; 99.3% lines, 98.6% branches | flow_run19 sign-off | met |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), control 18 of 20 (90%) | flow_run19 sign-off | met |
-| slew, capacitance, fanout | kit limits, slew 1.0 ns | 19 of 19 items pass | flow_run19 sign-off | met |
-| whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; slack open on the three listed items; 2 h 17 min | flow_run19 | open |
+| clock | 125 MHz, setup at slow 1.08 V 125 C with 5% OCV | -0.359 ns (654 of 38,426 ends, 29.2 ns in all) by the sign-off command after the ECO; -0.393 ns by the flow's own timing; flow_run19: -0.318 ns (1,105 ends, 92 ns) | flow_run25 | open |
+| hold | slow and fast corners | fast -0.134 ns (94 ends) in both modes by the sign-off command; typical and slow met | flow_run25 | open |
+| peak throughput | 0.99 instructions per cycle per core on hits | 1.00 (lower of the two cores) | bench `test=workload`, flow_run25 sign-off | met |
+| detected error | exactly three cycles wherever it occurs | every rollback run passes with three cycles a fault, five for a restart at the restore edge | bench `rollback`, `late_upsets`, flow_run25 sign-off | met |
+| size | about 95,000 cells, NUM_CORES 2 | 107,250 synthesized cells (107,238 counted by the sign-off), 17,856 registers | flow_run25 | recorded |
+| outline | 1.5:1, 62% starting utilization, fixed at RTL freeze | die 2,641.92 x 1,761.48 um (4.654 mm2, 1.4998:1), the locked goal on the die area met | flow_run25 sign-off | met |
+| routing | Metal1 to Metal5, grid on Metal5 and TopMetal1 | 0 router violations, 0 overflow on real capacity; routing, grid, DRC and LVS pass | flow_run25 sign-off | met |
+| clk_shadow phase | mean insertion of clk_core and clk_shadow within 100 ps | -13 ps at the slow corner and +27 ps at the fast corner | flow_run25, `make check-clock-insertion` | met |
+| IR drop | 3% per rail (block share 1.0%) | ir check passes, static, at 106.3 mW of workload power (flow_run19: 0.063% on VDD, 0.046% on VSS) | flow_run25 sign-off | met |
+| RC correlation | pre-route R and C within 5% of extraction | one generated layer RC table for every stage and the hand-off: C 0.953 to 0.973, R within 2.3% on Metal2 to Metal5 | flow_run25, `make rc-correlation` | met |
+| stage margins | WNS at placement, tree and global route within each stage's margin | 7 of 7 within | flow_run25, `make stage-slack` | met |
+| floorplan | 70% at placement, overall and per core half | 73.9%, halves 74.7% and 75.2%; 4 and 4 cells outside their halves | flow_run25 | open |
+| equivalence (own) | routed netlist equal to the RTL | EQUIVALENT, with the layout's 1,226 clock gate copies proven equal to their originals and merged; both bad cases fail | flow_run25, `make equivalence` | met |
+| bench, coverage | every run passes, 90% lines and branches | 16 of 16 bench items on the RTL, 22 of 22 gate-level items, coverage passes | flow_run25 sign-off | met |
+| mutants | 85% of 30, 70% of 20 in control | 25 of 30 (83.3%), control passes; new survivor in the bit-mask gating, its test not written (flow_run19: 26 of 30) | flow_run25 sign-off | open |
+| slew, capacitance, fanout | kit limits, slew 1.0 ns | 19 of 19 items pass | flow_run25 sign-off | met |
+| whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; slack open on the three listed items; mutants failed (listed after the run); 2 h 10 min, largest process 11.6 GB | flow_run25 | open |
 
 ## Closed and open
 
@@ -39,11 +39,14 @@ Closed:
 - The hand-off views are written and read back by `make handoff`, each read-back seen to fail on a broken view (doc/integration.rst).
 - Every check of the sign-off command but slack passes on the design of record, among them DRC, LVS, antennas, the grid and IR drop, equivalence of the netlists, crossings, the bench on RTL and netlists, coverage, mutants, and slew, capacitance and fanout.
 
+Closed since flow_run19: the cache macros' writes are stopped through the bit mask instead of WEN, and the error sample meets every write enable at its last gate (the writes side of the loop went from -0.38 to -0.44 ns to -0.10 ns routed in core 0); the `core_link` slot gates are split; the ECO splits nets over the fanout limit itself and sizes up weak cells on missing paths (runs/flow_run25.rst).
+
 Open (each in signoff/pending with its best figure and cause):
 
-- Setup at the slow corner: -0.318 ns. The limit is the error sample's loop: in each core the detection paths end at the sample 4.0 ns after the shadow edge and the write paths must leave it for the SRAM WEN pins, the `core_link` slot gates and the `mcycle` copies 2.8 ns later. The two slacks of one sample register sum to -0.42 to -0.59 ns on the routed designs of flow_run19 and flow_run21, whatever synthesis or the tree does at the sample; so only faster loop logic (the comparators' OR tree is 2.9 ns of 4-input gates) or less skew between the loop's ends (the SRAMs are clocked 0.7 ns before the sample for their read paths) can close it. Neither is done.
-- Hold at the fast corner: -0.162 ns, at shadow check bits whose SEC-DED encoder joins many short branches with long paths. The tree stage pads them (about 37,000 delay cells in all), and on the routed layout the ECO finds room near their pins for few more cells. Asking the padding for more setup room closed the setup misses that it had caused but left hold at -0.247 ns (flow_run22).
-- Floorplan utilization at placement 73.9% against the project's 70%, and 3 and 12 cells outside their core halves; the bound has not been re-derived.
+- Setup at the slow corner: -0.359 ns (flow_run25's sign-off; -0.318 ns in flow_run19's, with far more failing ends). The worst path is core 0's execute-to-memory register, whose path from the stopped flag runs through a hold delay cell on the net that its shadow copy shares; then the error sample's loop, whose two halves still sum to -0.24 to -0.30 ns routed, now short on the detection side (the comparators and the OR tree). A tree that follows the fields was slower (flow_run23).
+- Hold at the fast corner: -0.134 ns, at shadow check bits whose SEC-DED encoder joins many short branches with long paths. The routed layout has no room near their pins for more delay cells (flow_run26); padding several branches a round, or before the general hold repair, nearly closed hold at the tree stage but cost 0.7 to 1.1 ns of setup (flow_run24, flow_run27).
+- Mutants: 25 of 30 (83.3%) in flow_run25's sign-off. The new survivor, the error sample stuck at 1 in the instruction cache's way-0 bit mask, needs a bench monitor of every macro write against the sample with a run that upsets a field during a refill; it was not written.
+- Floorplan utilization at placement 73.9% against the project's 70%, and 4 and 4 cells outside their core halves; the bound has not been re-derived. Routing at this density left no overflow over the real capacity, but the ECO's hold cells found no room (flow_run26), so the data do not support raising the bound.
 
 ## Release 1.0
 
@@ -74,7 +77,7 @@ The project needs OpenROAD-flow-scripts with the `ihp-sg13g2` platform in `$FLOW
 | `make bench` | the testbench on the RTL, as the sign-off command runs it |
 | `make eco` | synthesis, floorplan, placement, clock tree, routing and the ECO stage |
 | `make handoff` | the routed database, GDS, LEF, DEF, Liberty and SPEF at each corner, netlist, SDC of both modes and the technology set-up into `build/handoff/`, each read back in a fresh session |
-| `make signoff` | the flow, then the whole sign-off, the hand-off views with their read-back and the own checks side by side (2 h 32 min from an empty build for release 1.0; 2 h 17 min on the built flow_run19) |
+| `make signoff` | the flow, then the whole sign-off, the hand-off views with their read-back and the own checks side by side (2 h 32 min from an empty build for release 1.0; 2 h 10 min on the built flow_run25) |
 | `make model` | the Murphi models (outside CI, about 22 minutes on three threads) |
 
 The Debian package `rumur` is needed for `make model` only.
