@@ -179,7 +179,7 @@ if { $electrical > 0 } {
 # with it the ECO padded the 1,616 ends of flow_run18 below 0.1 ns.
 set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
 source $::env(PROJECT_DIR)/flow/setup_swap.tcl
-lappend report "$shortened delay cells made shorter in place for setup"
+lappend report "$shortened delay cells made shorter in place for setup, $removed of them taken out"
 source $::env(PROJECT_DIR)/flow/setup_resize.tcl
 lappend report "$resized_up buffers and inverters on missing setup paths sized up in place"
 source $::env(PROJECT_DIR)/flow/hold_swap.tcl
