@@ -67,6 +67,7 @@
       "+test=reset",
       "+test=rollback",
       "+test=rollback_events",
+      "+test=refill_upsets",
       "+test=secded",
       "+test=triplicated",
       "+test=late_upsets"

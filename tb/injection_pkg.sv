@@ -13,7 +13,11 @@ package injection_pkg;
   localparam int FIELD_MEMORY_WRITEBACK = 8;
   localparam int FIELD_MTVEC = 16;
   localparam int FIELD_MSCRATCH = 17;
+  localparam int FIELD_ICACHE_READ = 23;
+  localparam int FIELD_ICACHE_WRITE = 24;
+  localparam int FIELD_ICACHE_CONTROL = 25;
   localparam int FIELD_LINK_WRITE_POINTER = 31;
+  localparam int FIELD_LINK_READ_POINTER = 32;
 
   // fields that hold while a core divides: mstatus, mie, mtvec, mscratch, mepc, mcause, mtval, minstret and
   // the core's link pointers and reservation count

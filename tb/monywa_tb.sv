@@ -918,6 +918,7 @@ module monywa_tb;
       "reset": run_reset();
       "rollback": run_rollback();
       "rollback_events": run_rollback_events();
+      "refill_upsets": run_refill_upsets();
       "secded": run_secded();
       "triplicated": run_triplicated();
       "late_upsets": run_late_upsets();

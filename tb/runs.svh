@@ -764,6 +764,103 @@ task automatic run_rollback_events();
   end
 endtask
 
+// one fault at each edge around an instruction line refill of core 0, into way 0 and then into way 1 of one
+// set, in the fields of the refill: the last read address, the write register, the controller and the
+// response read pointer. The restore edge reads the last fetch address again, which is the first word of the
+// line, while the write register may hold a later word of the refill. A write that the freeze flag lets
+// through overwrites that word, and the refetch after the refill reads it.
+// Edges count from the first response beat at the controller. The cache takes that beat three edges later,
+// so a rollback before then overlaps the wait for the line and may cost less than three cycles.
+localparam int REFILL_FIRST_OFFSET = -2;
+localparam int REFILL_FILL_OFFSET = 3;
+localparam int REFILL_LAST_OFFSET = 14;
+
+task automatic run_refill_upsets();
+  program_builder builders[NUM_CORES];
+  scheduled_injection_t no_faults[$];
+  int fields[4];
+  longint first_beats[$];
+  string way_names[$];
+  watchdog_cycles = 80000;
+  fields = '{FIELD_ICACHE_READ, FIELD_ICACHE_WRITE, FIELD_ICACHE_CONTROL, FIELD_LINK_READ_POINTER};
+  new_builders(builders);
+  for (int core = 0; core < NUM_CORES; core++)
+    program_refills(builders[core], core);
+  server_on = 1;
+  start_run(builders);
+  sync_hold[1] = 1;
+  release_core_one();
+  wait_done(5000);
+  check_end();
+  save_baseline();
+  for (int index = 0; index < baseline_responses.size(); index++)
+    baseline_responses[index] -= baseline_anchor[0];
+
+  // the first response beat of each refill in the run without faults
+  for (int way = 0; way < 2; way++) begin
+    logic [31:0] line;
+    longint request;
+    line = code_base(0) + (way == 0 ? REFILL_WAY0_OFFSET : REFILL_WAY1_OFFSET);
+    request = -1;
+    foreach (baseline_requests[0][index])
+      if (baseline_requests[0][index].opcode == OP_READ_LINE && baseline_requests[0][index].address == line
+          && request < 0)
+        request = baseline_requests[0][index].header_cycle;
+    foreach (controller.response_log[index]) begin
+      beat_record_t record;
+      record = controller.response_log[index];
+      if (request >= 0 && record.core == 0 && record.opcode == OP_READ_DATA && record.cycle > request) begin
+        first_beats.push_back(record.cycle - baseline_anchor[0]);
+        way_names.push_back($sformatf("the refill of way %0d", way));
+        break;
+      end
+    end
+  end
+  if (first_beats.size() != 2) begin
+    error($sformatf("%0d of the 2 instruction refills found in the run without faults", first_beats.size()));
+    return;
+  end
+
+  foreach (first_beats[way])
+    for (int offset = REFILL_FIRST_OFFSET; offset <= REFILL_LAST_OFFSET; offset++) begin
+      scheduled_injection_t faults[$];
+      scheduled_injection_t fault;
+      longint event_at;
+      longint slot;
+      int step;
+      int copy;
+      int field;
+      int delay;
+      step = offset - REFILL_FIRST_OFFSET;
+      copy = (step / 4 + way) % 2;
+      field = fields[step % 4];
+      event_at = first_beats[way] + offset;
+      slot = quiet_slot_before(event_at - 3);
+      if (slot < 0) begin
+        error($sformatf("no quiet cycle before edge %0d of %s", offset, way_names[way]));
+        continue;
+      end
+      delay = int'(event_at - slot - 3);
+      start_run(builders);
+      sync_hold[1] = 1;
+      fault = make_fault(0, copy, field, anchor[0] + event_at, 3);
+      faults.push_back(fault);
+      controller.config_write(0, REG_INJECT, inject_value(copy, field, delay), anchor[0] + slot);
+      release_core_one();
+      wait_done(5000);
+      check_end();
+      check_schedule(faults, delay);
+      $display("%s, edge %0d: field %0d copy %0d, the last request %0d cycles late", way_names[way], offset, field,
+               copy, compare_timing(0, faults, offset < REFILL_FILL_OFFSET, 3));
+      void'(compare_timing(1, no_faults, 0, 0));
+      shared.error_count[0] = 1;
+      config_check(0, REG_ERROR_COUNT, $sformatf("after a fault in field %0d copy %0d at edge %0d of %s", field,
+                                                 copy, offset, way_names[way]));
+      if (errors > 0)
+        return;
+    end
+endtask
+
 function automatic void new_plan(ref injection_plan_t plan, input int expected_count, input int copy,
                                  input int field);
   plan.expected_count = expected_count;

@@ -216,6 +216,39 @@ function automatic void program_secded(program_builder b, int core);
   b.ret();
 endfunction
 
+// two cold lines of one instruction cache set, the first filled into way 0 and the second into way 1, then
+// both called again from the cache. Each call misses at the first word of its line, which the refetch reads
+// once the line is in.
+localparam logic [31:0] REFILL_WAY0_OFFSET = 32'h400;
+localparam logic [31:0] REFILL_WAY1_OFFSET = 32'hC00;
+
+function automatic void program_refills(program_builder b, int core);
+  prologue(b, core);
+  clear_registers(b);
+  if (core == 1) begin
+    sync_wait(b);
+    epilogue(b);
+    trap_handler(b);
+    return;
+  end
+  for (int pass = 0; pass < 2; pass++) begin
+    b.call("refill_way0");
+    record(b, A0);
+    b.call("refill_way1");
+    record(b, A0);
+  end
+  epilogue(b);
+  trap_handler(b);
+  if (b.pc > code_base(core) + REFILL_WAY0_OFFSET) begin
+    $display("assembler: the code of core %0d runs into the refill lines", core);
+    b.errors++;
+  end
+  b.org(code_base(core) + REFILL_WAY0_OFFSET);
+  cold_function(b, "refill_way0", 48);
+  b.org(code_base(core) + REFILL_WAY1_OFFSET);
+  cold_function(b, "refill_way1", 96);
+endfunction
+
 // both cores loop with misses, stores and divides; used where no fault may change the timing
 function automatic void program_steady(program_builder b, int core, int iterations);
   prologue(b, core);
