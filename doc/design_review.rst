@@ -41,7 +41,7 @@ The faults below were found in the plan in three rounds, two before design work 
      - A transient on the data cache's address multiplexer writes a store to the wrong word with valid check bits. A transient in W's alignment logic writes a wrong value into the register file. At the restore edge, the frozen and unchecked destination held between M and W is written into the register file.
      - serious
      - Every write into storage without a shadow takes its address, data and enables straight from ``stage_register`` outputs, gated only by the sampled error and the freeze flag, and never at a freeze or restore edge. The register file is written one cycle after W from the write-back register. The word address is folded into the data check bits and the set index into the tag parity.
-     - ``test=rollback`` (injection into the write-back register and the M/W destination field), ``test=secded`` (tag and address folding faults)
+     - ``test=rollback`` (injection into the write-back register and the M/W destination field), ``test=refill_upsets`` (an injected error at each edge of an instruction line refill, into either way), ``test=secded`` (tag and address folding faults)
    * - 7
      - A shadow copy is upset 5.5 ns into a cycle. The error reaches some clock gates before the next edge and others after it, so part of the core freezes and the restore mixes two cycles.
      - serious

@@ -54,6 +54,9 @@ Each run is one ``+test=NAME`` entry of the bench. The pass-through is driven wi
    * - ``rollback_events``
      - One fault, in the main or the shadow copy, at a line read request, during the wait for a line, at each beat of the line response, at the header and the data beat of a write, during a divide, during a long wait on a response and at each beat of a word response. Against the same run without a fault, the cost must be at most three cycles while the core waits and exactly three otherwise.
      - the cost of a rollback, review findings 3 and 8
+   * - ``refill_upsets``
+     - Core 0 calls two cold lines of one instruction cache set, which fill way 0 and then way 1, and calls both again from the cache. Each call misses at the first word of its line. One fault is fired at each edge from two edges before the first response beat of a refill to 14 edges after it, in the last read address, the write register and the controller of the instruction cache and in the response read pointer, in the main and the shadow copy in turn. At the restore edge the macros read that first word again while the write register may hold a later word of the refill, so a write that the freeze flag does not stop overwrites a word that the refill has already written, and the refetch then reads it. Against the same run without a fault, every later request must come exactly three cycles later once the cache has taken the first beat (three edges after it reaches the link) and at most three cycles later before, and ``ERROR_COUNT`` must rise by one.
+     - writes into storage without a shadow and the cost of a rollback in the plan, review finding 6
    * - ``secded``
      - The register file (an error read and corrected once, one overwritten, index 0, then every register of both cores, where x31 is overwritten before it is read), a data cache word and tag, an instruction cache word and tag, each fetched again after it was corrected, an instruction cache tag fault armed before ``FENCE.I`` (it lands in the first entry of the invalidation, both ways of set 0, and two misses in that set count it once), a history data bit alone, a history data bit or check bit followed by a rollback, and a double history error that stops core 0 and sends ``ALARM`` cause 2. ``ERROR_COUNT`` is read after each part and ``STATUS`` at the end, and core 0 must send nothing after it stopped.
      - errors, alarms and injection in the interface specification, review finding 6
@@ -73,7 +76,11 @@ One run can be repeated with ``+test=NAME``, and ``+trace`` prints every packet 
 Mutation testing
 ----------------
 
-The sign-off run of the lock, design, bench and mutant checks on this bench and the revised error sample caught 26 of the 30 mutants drawn over all modules (86.7%, against a bar of 85%) and 18 of the 20 drawn in control logic (90%, against 70%), and proved three more to change no output. Its eleven runs took 20.0 s of simulation together in Verilator. Coverage was not part of that run. Every survivor is one of the faults listed at the end of the next section, which no test at the ports reaches. The whole sign-off run of flow_run25, after the macros' writes were moved from WEN to the bit mask, caught 25 of 30 (83.3%, under the bar) and 18 of 20 in control: its new survivor is the error sample stuck at 1 in the instruction cache's way-0 bit mask, which no run reaches, since no bench run sets the sample at an instruction-cache refill write of way 0. The test that it needs, a monitor of every macro write against the sample and the freeze flag with a run that upsets a field during a refill, is not written yet, and the miss is listed in signoff/pending.
+The sign-off run of the lock, design, bench and mutant checks on the bench at commit 15738b5, which added ``refill_upsets``, caught 27 of the 30 mutants drawn over all modules (90.0%, against a bar of 85%) and 18 of the 20 drawn in control logic (90%, against 70%). It proved three more to change no output and set one aside by its rule for RAM pins and scan mode, without proof (mutant 0, in the shared unit's injection decode). Its twelve runs took 14.8 s of simulation together in Verilator, and ``refill_upsets`` took 1.8 s of them. Coverage was not part of that run. A separate run of the lock, design, bench and coverage checks on the same bench passed, with 851 of 857 lines (99.3%) and 412 of 418 branches (98.6%) reached.
+
+Mutant 6, the error sample stuck at 1 in the instruction cache's way-0 data bit mask of core 0, survived flow_run25's whole sign-off (25 of 30, 83.3%) and a repeat of the mutant check alone on the bench at commit ec63455 (26 of 30, where mutant 0 was set aside). No run then rolled back during an instruction refill. ``refill_upsets`` now fails on it at edge 5 of the refill of way 0. The word that the restore edge wrote over the first word of the line has the check bits of that first word, so the refetch finds it uncorrectable, drops the line and reads it again. The run sees one ``READ_LINE`` more than without the fault and an ``ERROR_COUNT`` of 2 instead of 1. At edges 6, 7 and 9 the first instruction of the line executes as another one, and the model sees a wrong stored value instead. Run one edge at a time from edge -2 to edge 22, edges 5 to 9 of the way-0 refill fail on the mutant, and every other edge and every edge of the way-1 refill pass.
+
+The survivors are mutants 2, 18 and 32 over all modules and 106 and 109 in control logic. Each is one of the faults listed at the end of the next section, which no test at the ports reaches.
 
 What is not checked
 -------------------
@@ -88,4 +95,6 @@ Some faults cannot be seen at the ports, so no test of this bench reaches them:
 * one wrong check bit in a history word whose data bits an injection cannot reach (bits 32 and up of a field), because the decoder treats a single check bit error as harmless;
 * a register file row that is written at the falling edge of ``clk_core`` instead of the rising one, because the only write that this lets through is the one held by the sampled error, and the replay writes that row again before any read;
 * a cache word whose check bits alone are wrong, or that has two wrong bits, because every injection into a cache word inverts one data bit;
-* a history decoder of the link request register that always inverts one bit of its output, because a restore that loads a waiting packet writes it into a request slot whose own check bits correct that bit before the packet is sent.
+* a history decoder of the link request register that always inverts one bit of its output, because a restore that loads a waiting packet writes it into a request slot whose own check bits correct that bit before the packet is sent;
+* a cache write that the error sample fails to stop at the freeze edge, because the write register then holds a value computed before the fault, so the rollback writes the same value at the same address again. An injection inverts only bit 0 of a field, which in the write register is the LRU bit, so the write's address, way and data cannot be upset from the ports. Only the write at the restore edge, which the freeze flag stops, goes to another address (the last read address), and ``refill_upsets`` reaches that one;
+* a tag macro write that the freeze flag fails to stop at the restore edge, because the last read address then lies in the set that the refill writes, and the tag write held in the write register is that refill's own or an invalidation of that set, which the rollback repeats, or a step of an invalidation sweep, which clears every set anyway. This follows from the RTL and was not simulated.

@@ -4,7 +4,7 @@ Monywa-CPU is the processor subsystem of a radiation-tolerant satellite controll
 
 ![Routed layout of flow_run25 after the ECO: core 0 in the west half, core 1 in the east half, instruction cache macros along the north edge and data cache macros along the south edge](runs/routed_flow_run25.png)
 
-**The block is not signed off.** The design of record is flow_run25 (synthesis and placement from commit 5ea6923's inputs, the tree stage and routing from f18f1ce, the ECO from b5f3697; runs/flow_run25.rst). Its whole sign-off run, `make signoff` at commit 6e9fa84, gave SIGNOFF FAIL: 27 checks pass; slack is open on three items that signoff/pending lists (setup at the slow corner, hold at the fast corner in both modes), and the mutant check failed at 83.3% against 85% on a new survivor in the changed RTL, which was listed in signoff/pending after the run. The figures in the table come from that run unless the row names another. The earlier design of record, flow_run19, gave SIGNOFF OPEN with setup -0.318 ns and hold -0.162 ns (runs/flow_run19.rst). Release 1.0 (flow_run17, commit 0b56eae) is the last tagged hand-off; it is not signed off either (below).
+**The block is not signed off.** The design of record is flow_run25 (synthesis and placement from commit 5ea6923's inputs, the tree stage and routing from f18f1ce, the ECO from b5f3697; runs/flow_run25.rst). Its whole sign-off run, `make signoff` at commit 6e9fa84, gave SIGNOFF FAIL: 27 checks pass; slack is open on three items that signoff/pending lists (setup at the slow corner, hold at the fast corner in both modes), and the mutant check failed at 83.3% against 85% on a new survivor in the changed RTL, which was listed in signoff/pending after the run. The bench run `refill_upsets` (commit 15738b5) now catches that mutant. The figures in the table come from that run unless the row names another. The earlier design of record, flow_run19, gave SIGNOFF OPEN with setup -0.318 ns and hold -0.162 ns (runs/flow_run19.rst). Release 1.0 (flow_run17, commit 0b56eae) is the last tagged hand-off; it is not signed off either (below).
 
 ## Targets and results
 
@@ -24,7 +24,7 @@ Monywa-CPU is the processor subsystem of a radiation-tolerant satellite controll
 | floorplan | 70% at placement, overall and per core half | 73.9%, halves 74.7% and 75.2%; 4 and 4 cells outside their halves | flow_run25 | open |
 | equivalence (own) | routed netlist equal to the RTL | EQUIVALENT, with the layout's 1,226 clock gate copies proven equal to their originals and merged; both bad cases fail | flow_run25, `make equivalence` | met |
 | bench, coverage | every run passes, 90% lines and branches | 16 of 16 bench items on the RTL, 22 of 22 gate-level items, coverage passes | flow_run25 sign-off | met |
-| mutants | 85% of 30, 70% of 20 in control | 25 of 30 (83.3%), control passes; new survivor in the bit-mask gating, its test not written (flow_run19: 26 of 30) | flow_run25 sign-off | open |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90.0%), 18 of 20 in control (flow_run25's sign-off: 25 of 30, before `refill_upsets`) | mutant check alone, bench at commit 15738b5 | met |
 | slew, capacitance, fanout | kit limits, slew 1.0 ns | 19 of 19 items pass | flow_run25 sign-off | met |
 | whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; slack open on the three listed items; mutants failed (listed after the run); 2 h 10 min, largest process 11.6 GB | flow_run25 | open |
 
@@ -37,7 +37,7 @@ Closed:
 - The ECO no longer harms the layout: it puts new cells only into free room near their pins, lengthens and shortens the delay cells already in place, and moves a core's error sample up the tree where that shares the loop's miss better (flow_run19: setup -0.435 to -0.379 ns by the flow's own timing; release 1.0's ECO had cost 0.5 ns).
 - The project's own equivalence check passes on the routed netlist.
 - The hand-off views are written and read back by `make handoff`, each read-back seen to fail on a broken view (doc/integration.rst).
-- Every check of the sign-off command but slack passes on the design of record, among them DRC, LVS, antennas, the grid and IR drop, equivalence of the netlists, crossings, the bench on RTL and netlists, coverage, mutants, and slew, capacitance and fanout.
+- Every check of the sign-off command but slack passes on the design of record, among them DRC, LVS, antennas, the grid and IR drop, equivalence of the netlists, crossings, the bench on RTL and netlists, coverage, and slew, capacitance and fanout. The mutant check, which failed there at 83.3%, passes on the bench at commit 15738b5 with 27 of 30 (90.0%): the run `refill_upsets` fires a fault at each edge of an instruction line refill and catches the error sample stuck at 1 in the way-0 bit mask (doc/verification.rst).
 
 Closed since flow_run19: the cache macros' writes are stopped through the bit mask instead of WEN, and the error sample meets every write enable at its last gate (the writes side of the loop went from -0.38 to -0.44 ns to -0.10 ns routed in core 0); the `core_link` slot gates are split; the ECO splits nets over the fanout limit itself and sizes up weak cells on missing paths (runs/flow_run25.rst).
 
@@ -45,7 +45,6 @@ Open (each in signoff/pending with its best figure and cause):
 
 - Setup at the slow corner: -0.359 ns (flow_run25's sign-off; -0.318 ns in flow_run19's, with far more failing ends). The worst path is core 0's execute-to-memory register, whose path from the stopped flag runs through a hold delay cell on the net that its shadow copy shares; then the error sample's loop, whose two halves still sum to -0.24 to -0.30 ns routed, now short on the detection side (the comparators and the OR tree). A tree that follows the fields was slower (flow_run23).
 - Hold at the fast corner: -0.134 ns, at shadow check bits whose SEC-DED encoder joins many short branches with long paths. The routed layout has no room near their pins for more delay cells (flow_run26); padding several branches a round, or before the general hold repair, nearly closed hold at the tree stage but cost 0.7 to 1.1 ns of setup (flow_run24, flow_run27).
-- Mutants: 25 of 30 (83.3%) in flow_run25's sign-off. The new survivor, the error sample stuck at 1 in the instruction cache's way-0 bit mask, needs a bench monitor of every macro write against the sample with a run that upsets a field during a refill; it was not written.
 - Floorplan utilization at placement 73.9% against the project's 70%, and 4 and 4 cells outside their core halves; the bound has not been re-derived. Routing at this density left no overflow over the real capacity, but the ECO's hold cells found no room (flow_run26), so the data do not support raising the bound.
 
 ## Release 1.0
