@@ -224,8 +224,9 @@ placed-report: $(FLOW_REPORTS)/3_placed_timing.rpt $(FLOW_WORK)/placed.png
 
 # picture of the final design
 $(FLOW_WORK)/routed.png: $(FLOW_ECO_RESULTS)/6_final.gds $(PROJECT_DIR)/flow/save_image.tcl
-	PLATFORM_DIR=$(FLOW_PLATFORM) MACROS='$(FLOW_MACROS)' DEF_FILE=$(FLOW_ECO_RESULTS)/6_final.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	PLATFORM_DIR=$(FLOW_PLATFORM) MACROS='$(FLOW_MACROS)' DEF_FILE=$(FLOW_ECO_RESULTS)/6_final.def IMAGE_FILE=$(FLOW_WORK)/routed_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init $(PROJECT_DIR)/flow/save_image.tcl > $(FLOW_WORK)/logs/ihp-sg13g2/monywa_cluster/eco/6_2_image.log 2>&1
+	convert $(FLOW_WORK)/routed_full.png -resize 800x -colors 64 PNG8:$@
 
 .PHONY: routed-picture
 routed-picture: $(FLOW_WORK)/routed.png
