@@ -52,3 +52,35 @@ A further ECO step was tried in a scratch folder on the same routed design and n
 - With each side branch that gets a cell required to keep setup room for it, no cell could move: every one of the 580 candidates, the delay cells on the stopped flag's vote in core 0 first, had a side branch that misses or nearly misses setup, and 2 more had no room for their branch cells. Setup was -0.342 ns as without the step.
 
 So on this layout the short and long paths of the stopped flag's vote share not only the trunk but their side branches; the delay cannot be moved onto branches of its own after routing. It needs the split before the tree stage's general hold repair, or in the RTL, as flow_run25.rst and the Open items say.
+
+Whole sign-off
+--------------
+
+``make signoff`` ran at commit 4e5458e (the bench with the run ``refill_upsets``) on this build, rebuilt once more from an empty build folder on a replaced machine in 11 min 46 s with the same flow figures to the last digit. The sign-off, the hand-off views with their read-back and the project's own checks ran side by side in 1 h 05 min of wall clock, with a largest process of 11.5 GB (``/usr/bin/time -v``). The sign-off command gave SIGNOFF OPEN, not signed off: 28 checks pass and slack is open on the three items that signoff/pending lists; levels, faults and the record comparison do not apply (the record's figures were written to runs/signoff.csv).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off command)
+     - flow_run25
+     - flow_run28
+   * - setup at slow, functional mode
+     - -0.359 ns, 654 of 38,426 ends, 29.2 ns in all
+     - -0.304 ns, 631 of 38,426 ends, 27.3 ns in all
+   * - hold at fast, functional and shift modes
+     - -0.134 ns, 94 and 95 ends
+     - -0.134 ns, 97 and 97 ends
+   * - mutants, all and control
+     - 25 of 30 (83.3%), failed
+     - 27 of 30 (90.0%), 18 of 20, passed (survivor 0 set aside by the command's rule; survivors 2, 18, 32; control 106, 109)
+   * - bench, gate-level simulation, coverage
+     - 16 of 16, 22 of 22, pass
+     - 17 of 17, 24 of 24, pass
+   * - slew, capacitance and fanout
+     - 19 of 19
+     - 19 of 19
+   * - power (workload)
+     - 106.34 mW
+     - 106.34 mW
+
+The worst setup path runs from core 0's stopped flag into the shadow copy ``execute_stage.memory_register.shadow_high[40]``, the worst hold path from a register-file bit into a shadow check bit of the decode-to-execute register. The hand-off views were read back with the flow's figures beside them (functional mode, slow: setup -0.342 ns against the flow's -0.342; fast: hold -0.118 ns against -0.118). The own checks passed, or failed only on a key that signoff/pending lists (the floorplan).
