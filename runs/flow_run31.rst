@@ -32,4 +32,4 @@ Timing is the flow's own (extracted, capacitance scaled as the sign-off scales i
 
 The padding did not converge: from round 55 on each round padded about 70 pins. Hold after the ECO improved by 0.013 ns (TNS from -2.81 to -0.87 ns), and the paths from the stopped flag no longer lead the setup list, but setup WNS stayed and TNS grew by 18.5 ns. The worst setup ends are now the shadow check bits of core 0's execute-to-memory register (-0.347 ns), whose paths from the forwarding of the writeback register run through three delay cells (0.23 to 0.39 ns each) that the padding of short branches put on gates which this long path also passes, and one in front of the D pin, all put there for hold and each within the setup room that the estimates showed at its round; then the forwarding paths into the main copies (-0.21 ns) and the error sample's loop in core 1 (-0.20 ns). Not adopted, since neither class closes and setup TNS moves back; the design of record stays flow_run28. No whole sign-off ran on this layout.
 
-Read again on the tree stage's database with the flow's estimates (slow corner, in a session of its own), the setup WNS there was -1.359 ns (flow_run28: -0.645 ns). The shadow copies and check bits that lead the routed list read 0.2 to 0.6 ns worse there than after routing and the ECO (``shadow_check_high[8]``: -0.631 against -0.347 ns), while the error sample's paths into core 1's register-file row gates read 0.14 to 0.21 ns better (about +0.01 against -0.19 ns). So the later rounds did not pad paths that only routing made short of setup; they padded while the estimates already showed those long paths missing, through branch pins whose own slack still showed room, and the estimates of the delay-cell chains overstate what routing gives them.
+Read again on the tree stage's database with the flow's estimates (slow corner, in a session of its own), the setup WNS there was -1.359 ns (flow_run28: -0.645 ns). The shadow copies and check bits that lead the routed list read 0.2 to 0.6 ns worse there than after routing and the ECO (``shadow_check_high[8]``: -0.631 against -0.347 ns), while the error sample's paths into core 1's register-file row gates read 0.14 to 0.21 ns better (about +0.01 against -0.19 ns). So these long paths did not lose their setup in routing: by the end of the tree stage, after every round of padding and the sizing, the estimates already showed them missing by more than routing did. Which round took them below zero was not read.
