@@ -502,7 +502,49 @@ RTL freeze
 
 The RTL is frozen. Synthesis of the frozen RTL (flow_run10) gives 105,920 cells and 2,783,030 um2 of cells and macros, 1,799,427 um2 of it in standard cells. At 62% utilization and 1.5:1 this gives a core of 458 rows and 5,410 sites, 2,596.80 by 1,731.24 um (4.496 mm2, 61.9% used), and with four rows of margin at the north and south edges and 22.56 um at the east and west edges a die of 2,641.92 by 1,761.48 um (4.654 mm2, 1.4998:1). The flow configuration sets this outline from flow_run10 on. Later RTL changes need a reason from a report, a review or a failing test, and are recorded with it.
 
-With the macros in place, each core's region is about 1.15 by 1.2 mm at the requirements' outline and larger at the derived one. A core's cells take about 1.0 mm2 before the tree, repairs and hold padding, which add 15 to 25% (estimate). Utilization is therefore checked for each region as well as overall, and the floorplan check holds the placed design to it. The memory link and clock pins sit in the north gap between the halves, and the interrupt, reset and scan pins in the south gap, because the macros along both edges block the vertical layers below Metal5. The pin order is in the Integration notes.
+With the macros in place, each core's region is about 1.15 by 1.2 mm at the requirements' outline and larger at the derived one. A core's cells take about 1.0 mm2 before the tree, repairs and hold padding, which were estimated to add 15 to 25% and added 31% on flow_run28 (Placement utilization bound, below). Utilization is therefore checked for each core's half as well as overall, and the floorplan check holds the placed design to it. The memory link and clock pins sit in the north gap between the halves, and the interrupt, reset and scan pins in the south gap, because the macros along both edges block the vertical layers below Metal5. The pin order is in the Integration notes.
+
+Placement utilization bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree, the timing repairs after placement and the hold padding add standard cells alone, and they go near the pins that they serve. The bound therefore counts standard cells over the rows that they may stand in, for the whole core and for each core's half, at placement. Macros and their halos take no part in it, since they do not grow; the share of the core box that cells and macros fill together is printed beside it, but it is no measure of room. ``make density`` (``scripts/density_map.tcl``) gives the density of each half, of the strip between the halves and of bins of 100 um at placement, after the tree stage and after the ECO. A bin takes a cell by its centre, so a full bin can read a little over 100%.
+
+Measured on flow_run28, whose placement is flow_run25's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Rows
+     - Placed
+     - After the tree stage
+     - After the ECO
+   * - half of core 0
+     - 1.476 mm2
+     - 74.8%
+     - 97.7%
+     - 98.1%
+   * - half of core 1
+     - 1.477 mm2
+     - 75.4%
+     - 96.9%
+     - 97.3%
+   * - strip between the halves
+     - 0.470 mm2
+     - 25.2%
+     - 36.8%
+     - 36.9%
+   * - whole core
+     - 3.423 mm2
+     - 68.3%
+     - 89.0%
+     - 89.4%
+
+Global routing of the same design left 311 tracks over the adjusted capacity of the gcell edges and none over the real capacity; Metal2 was used to 64.6% of its tracks, Metal3 to 56.9%, Metal4 to 54.1% and Metal5 to 37.4%, and 0.3% of the die was above what detailed routing can fill (113% at the tightest, in core 0's half). Detailed routing ended without violations. Routing therefore does not bind at these densities. Room for cells does: the standard cells grew 31% from placement to the end (2.337 to 3.059 mm2), in the halves by 29 to 31%, which left each half about 2% of its rows free, and the ECO found no free run of sites within 40 um of their pins for 701 of the 765 delay cells that it planned. The strip between the halves, which holds the shared unit, the port registers and the pass-through, used 37% of its rows.
+
+A half is therefore no fuller than 70% at placement: with the measured growth of 31% it ends near 92% of its rows, and keeps about 8% (0.12 mm2 a half) for the ECO and the legalizer. The whole core is held to the same figure. flow_run28 meets it for the whole core (68.3%) and misses it in both halves (74.8% and 75.4%).
+
+A trial (flow_run32) moved each core's region 80 um past its check macros into the strip, which put both halves at 69.4% and the strip at 59.2% at placement, and pulled the few core cells that the repairs leave in the strip back into their half. It met the bound, and the ECO then found room for 223 delay cells instead of 64, but the wider regions added 4.8% of wire and the hold padding came out different, and setup after the ECO was 0.42 ns worse. The outline is frozen and the halves' cells are what the frozen RTL needs, so the bound stays open on the design of record.
 
 Power grid
 ----------

@@ -43,8 +43,10 @@ export FLOORPLAN_CENTRE_WIDTH = 200
 export MACRO_HALO = 7.56
 export MACRO_CHANNEL = 60
 export MACRO_PLACE_HALO = 7.56 7.56
-# The tree, repairs and hold padding add 15 to 25% to the placed cell area,
-# so neither the core nor a core's region may be fuller than this at placement.
+# Standard cells over the rows that they may stand in, for the whole core and
+# for each core's half, at placement. The tree, repairs and hold padding add
+# about 31% to the standard cells after placement, and a half at this bound
+# ends near 92% of its rows (the plan, Floorplan, Placement utilization bound).
 export PLACED_UTILIZATION_LIMIT = 0.70
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl

@@ -240,6 +240,17 @@ eco: $(FLOW_ECO_RESULTS)/6_final.gds
 early: $(FLOW_RESULTS)/3_place.def
 	signoff run $(PROJECT_DIR)/signoff/monywa_cluster.toml --early $< --out $(FLOW_WORK)/signoff.early
 
+# standard-cell density by region and by bin, at placement, after the tree
+# stage and after the ECO, for the plan's placement utilization bound
+.PHONY: density
+density_map = DATABASE=$(1) $(OPENROAD_EXE) -exit -no_init $(PROJECT_DIR)/scripts/density_map.tcl > $(2) 2>&1 || { tail -5 $(2); exit 1; }
+density: $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/4_cts.odb $(FLOW_ECO_RESULTS)/6_final.odb
+	$(call density_map,$(FLOW_RESULTS)/3_place.odb,$(FLOW_REPORTS)/density_placed.rpt)
+	$(call density_map,$(FLOW_RESULTS)/4_cts.odb,$(FLOW_REPORTS)/density_cts.rpt)
+	$(call density_map,$(FLOW_ECO_RESULTS)/6_final.odb,$(FLOW_WORK)/reports/ihp-sg13g2/monywa_cluster/eco/density_final.rpt)
+	grep -h "^database\|^region" $(FLOW_REPORTS)/density_placed.rpt $(FLOW_REPORTS)/density_cts.rpt \
+	  $(FLOW_WORK)/reports/ihp-sg13g2/monywa_cluster/eco/density_final.rpt
+
 # the project's floorplan and scan check, and its check on a bad input
 .PHONY: check-floorplan check-floorplan-fails
 FLOW_LEFS = $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef $(foreach macro,$(FLOW_MACROS),$(FLOW_PLATFORM)/lef/$(macro).lef)

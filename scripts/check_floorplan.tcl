@@ -36,15 +36,20 @@ if { [lsearch $layers [dict get $settings MIN_ROUTING_LAYER]] < 0 } {
 set halo [dict get $settings MACRO_HALO]
 set limit [dict get $settings PLACED_UTILIZATION_LIMIT]
 
-# cell sizes
+# cell and site sizes
 set sizes {}
+set sites {}
 set current ""
 foreach name $lef_files {
   foreach line [read_lines $name] {
     if { [regexp {^MACRO\s+(\S+)} $line -> master] } {
       set current $master
+      set kind sizes
+    } elseif { [regexp {^SITE\s+(\S+)} $line -> site] } {
+      set current $site
+      set kind sites
     } elseif { $current ne "" && [regexp {^\s+SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $line -> width height] } {
-      dict set sizes $current [list $width $height]
+      dict set $kind $current [list $width $height]
     }
   }
 }
@@ -68,8 +73,12 @@ foreach line [read_lines $def_file] {
   if { [regexp {^DIEAREA \( ([-0-9]+) ([-0-9]+) \) \( ([-0-9]+) ([-0-9]+) \)} $line -> die_x0 die_y0 die_x1 die_y1] } {
     continue
   }
-  if { [regexp {^ROW \S+ \S+ ([-0-9]+) ([-0-9]+) \S+ DO ([0-9]+) BY ([0-9]+) STEP ([0-9]+) ([0-9]+)} $line -> x y count_x count_y step_x step_y] } {
-    lappend rows [list $x $y [expr { $x + $count_x * $step_x }] $y]
+  if { [regexp {^ROW \S+ (\S+) ([-0-9]+) ([-0-9]+) \S+ DO ([0-9]+) BY ([0-9]+) STEP ([0-9]+) ([0-9]+)} $line -> site x y count_x count_y step_x step_y] } {
+    if { $count_y != 1 } {
+      puts "check_floorplan: row at $x $y is $count_y rows high, which the check does not read"
+      exit 1
+    }
+    lappend rows [list $x $y [expr { $x + $count_x * $step_x }] $site]
     continue
   }
   if { [regexp {^(COMPONENTS|PINS|NETS|SPECIALNETS|REGIONS|GROUPS) [0-9]+ ;} $line -> section] } {
@@ -289,9 +298,30 @@ foreach macro $macros {
 }
 
 # utilization
+# The bound is on standard cells over the rows that they may stand in, since
+# the tree, the repairs and the hold padding add standard cells alone (the
+# plan, Floorplan, Placement utilization bound). The share of the core box
+# that cells and macros take together is printed beside it.
+proc row_area { x_min x_max } {
+  set total 0.0
+  foreach row $::rows {
+    lassign $row x0 y x1 site
+    if { ![dict exists $::sites $site] } {
+      puts "check_floorplan: no LEF gives the size of site $site"
+      exit 1
+    }
+    set overlap [expr { min([um $x1], $x_max) - max([um $x0], $x_min) }]
+    if { $overlap > 0 } {
+      set total [expr { $total + $overlap * [lindex [dict get $::sites $site] 1] }]
+    }
+  }
+  return $total
+}
 set core_box [expr { ($core_x1 - $core_x0) * ($core_y1 - $core_y0) }]
-set overall [expr { ($area + $macro_area) / $core_box }]
-puts [format "utilization %.1f%% of the core (cells %.0f um2, macros %.0f um2)" [expr { 100 * $overall }] $area $macro_area]
+set core_rows [row_area $core_x0 $core_x1]
+set overall [expr { $area / $core_rows }]
+puts [format "utilization %.1f%% of the rows (cells %.0f um2 in %.0f um2 of rows); cells and macros (%.0f um2) fill %.1f%% of the core" \
+  [expr { 100 * $overall }] $area $core_rows $macro_area [expr { 100 * ($area + $macro_area) / $core_box }]]
 if { $overall > $limit } {
   miss [format "utilization %.1f%% is over %.0f%%" [expr { 100 * $overall }] [expr { 100 * $limit }]]
 }
@@ -301,8 +331,8 @@ if { $overall > $limit } {
 # placement and are dissolved before any buffer is added, so the placed
 # design has none. Each half is taken again from the macros, as the
 # floorplan makes it: from the core's outer edge to the inner edge of the
-# core's check macros. Its cells must lie inside it, and it may be no fuller
-# than the limit.
+# core's check macros. Its cells must lie inside it, and its rows may be no
+# fuller than the limit.
 foreach core { 0 1 } {
   set edges {}
   foreach macro $macros {
@@ -322,15 +352,7 @@ foreach core { 0 1 } {
     lassign [list [tcl::mathfunc::min {*}$edges] $core_x1] rx0 rx1
   }
   lassign [list $core_y0 $core_y1] ry0 ry1
-  set free [expr { ($rx1 - $rx0) * ($ry1 - $ry0) }]
-  foreach macro $macros {
-    lassign [outline $macro] mx0 my0 mx1 my1
-    set overlap_x [expr { min($rx1, $mx1 + $halo) - max($rx0, $mx0 - $halo) }]
-    set overlap_y [expr { min($ry1, $my1 + $halo) - max($ry0, $my0 - $halo) }]
-    if { $overlap_x > 0 && $overlap_y > 0 } {
-      set free [expr { $free - $overlap_x * $overlap_y }]
-    }
-  }
+  set free [row_area $rx0 $rx1]
   set inside 0.0
   set outside {}
   foreach name $cells {
@@ -344,6 +366,10 @@ foreach core { 0 1 } {
     if { [core_of $name] eq $core && !$within } {
       lappend outside $name
     }
+  }
+  if { $free <= 0 } {
+    miss "the half of core $core has no rows"
+    continue
   }
   set used [expr { $inside / $free }]
   puts [format "half of core %s (%.1f to %.1f um): cells %.0f um2 in %.0f um2 of rows, %.1f%%" $core $rx0 $rx1 $inside $free [expr { 100 * $used }]]
