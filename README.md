@@ -21,7 +21,7 @@ Monywa-CPU is the processor subsystem of a radiation-tolerant satellite controll
 | IR drop | 3% per rail (block share 1.0%) | ir check passes, static, at 106.3 mW of workload power (flow_run19: 0.063% on VDD, 0.046% on VSS) | flow_run28 sign-off | met |
 | RC correlation | pre-route R and C within 5% of extraction | one generated layer RC table for every stage and the hand-off: C 0.954 to 0.973, R within 2.3% on Metal2 to Metal5 | flow_run28, `make rc-correlation` | met |
 | stage margins | WNS at placement, tree and global route within each stage's margin | 7 of 7 within | flow_run28, `make stage-slack` | met |
-| floorplan | 70% at placement, overall and per core half | 73.9%, halves 74.7% and 75.2%; 4 and 4 cells outside their halves | flow_run28 (flow_run25's placement), `make check-floorplan` | open |
+| floorplan | standard cells at most 70% of the rows at placement, overall and per core half (bound derived in the plan) | 68.3% overall; halves 74.8% and 75.4%; 4 and 4 cells outside their halves. flow_run32 met it (69.4% and 69.4%, no cell outside) with setup 0.42 ns worse, not adopted | flow_run28 (flow_run25's placement), `make check-floorplan`, `make density` | open |
 | equivalence (own) | routed netlist equal to the RTL | EQUIVALENT, with the layout's 1,226 clock gate copies proven equal to their originals and merged; both bad cases fail | flow_run28, `make equivalence` | met |
 | bench, coverage | every run passes, 90% lines and branches | 17 of 17 bench items on the RTL, 24 of 24 gate-level items, coverage passes | flow_run28 sign-off | met |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90.0%), 18 of 20 in control (flow_run25's sign-off: 25 of 30, before `refill_upsets`) | flow_run28 sign-off | met |
@@ -45,7 +45,7 @@ Open (each in signoff/pending with its best figure and cause):
 
 - Setup at the slow corner: -0.304 ns (flow_run28's sign-off; -0.359 ns in flow_run25's, -0.318 ns in flow_run19's with far more failing ends). The worst paths run from core 0's stopped flag into the execute-to-memory register's main and shadow copies: synthesis folds the restore selection into the stage's result select, so the flag's fan-out tree of weak buffers and the hold delay that the tree stage put on its trunk lie on the stage's result paths (runs/flow_run29.rst). Moving that hold delay onto side branches after routing found no branch with setup room (flow_run28); keeping each stage register's data input as a net put the restore selection last but cost 0.8 ns on the stages' own paths, and sizing up weak cells on near-missing paths behind the tree gained 0.05 ns after the ECO for 0.04 ns of hold (flow_run29); timing the restore flags short in synthesis slowed the result paths (flow_run30, -1.092 ns), and sixty rounds of padding on short branches improved hold to -0.105 ns by the flow's own timing but put delay cells on the shadow check bits' long paths (flow_run31, setup -0.347 ns with more failing ends). Then the error sample's loop, whose two halves still sum to -0.24 to -0.30 ns routed, now short on the detection side (the comparators and the OR tree). A tree that follows the fields was slower (flow_run23).
 - Hold at the fast corner: -0.134 ns (flow_run28's sign-off), at shadow check bits whose SEC-DED encoder joins many short branches with long paths. The routed layout has no room near their pins for more delay cells (flow_run26); padding several branches a round, or before the general hold repair, nearly closed hold at the tree stage but cost 0.7 to 1.1 ns of setup (flow_run24, flow_run27).
-- Floorplan utilization at placement 73.9% against the project's 70%, and 4 and 4 cells outside their core halves; the bound has not been re-derived. Routing at this density left no overflow over the real capacity, but the ECO's hold cells found no room (flow_run26), so the data do not support raising the bound.
+- Floorplan: the bound is re-derived in the plan (Floorplan, Placement utilization bound) from global routing and the density of each half: routing does not bind (no overflow over the real capacity, Metal2 at 64.6%), but the halves end at 97 to 98% of their rows and the ECO found no room for 701 of 765 delay cells, so a half may be at most 70% full at placement, counted as standard cells over rows. flow_run28 meets it overall (68.3%) and misses it in both halves (74.8% and 75.4%), with 4 and 4 cells outside them. flow_run32 moved the cores' regions 80 um into the strip between the halves and met it, and hold improved, but setup after the ECO was 0.42 ns worse, at counter and divider check bits where the padding lay on long paths; it was not adopted (runs/flow_run32.rst).
 
 ## Release 1.0
 
@@ -60,7 +60,7 @@ Release 1.0 is commit 0b56eae. From a fresh clone of it, with an empty build fol
 | `model/` | the Murphi models of the link and of the pipeline with rollback |
 | `constraints/` | the SDC of the functional and shift modes |
 | `flow/` | flow settings and hooks: technology set-up, floorplan, macros, pins, power grid, regions, scan, clock tree, hold padding, routing, ECO, hand-off views |
-| `scripts/` | the project's own checks: floorplan and scan, flow gate, clock insertion, RC correlation, stage slack, and the read-back of the hand-off views |
+| `scripts/` | the project's own checks: floorplan and scan, flow gate, clock insertion, RC correlation, stage slack, and the read-back of the hand-off views; the density measure by region and bin |
 | `signoff/` | the sign-off configuration, the specification's locked limits and the pending list |
 | `doc/` | the specification (`plan.rst`), interface, integration notes, design review, margins, verification plan |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -77,6 +77,7 @@ The project needs OpenROAD-flow-scripts with the `ihp-sg13g2` platform in `$FLOW
 | `make eco` | synthesis, floorplan, placement, clock tree, routing and the ECO stage |
 | `make handoff` | the routed database, GDS, LEF, DEF, Liberty and SPEF at each corner, netlist, SDC of both modes and the technology set-up into `build/handoff/`, each read back in a fresh session |
 | `make signoff` | the flow, then the whole sign-off, the hand-off views with their read-back and the own checks side by side (2 h 32 min from an empty build for release 1.0; 1 h 05 min on the built flow_run28, on a later machine with 15 threads) |
+| `make density` | standard-cell density of each core's half, the strip between them and 100 um bins, at placement, after the tree stage and after the ECO |
 | `make model` | the Murphi models (outside CI, about 22 minutes on three threads) |
 
 The Debian package `rumur` is needed for `make model` only.
