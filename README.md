@@ -4,7 +4,7 @@ Monywa-CPU is the processor subsystem of a radiation-tolerant satellite controll
 
 ![Routed layout of flow_run28 after the ECO: core 0 in the west half, core 1 in the east half, cache macros along the north and south edges](runs/routed_flow_run28.png)
 
-**The block is not signed off.** The design of record is flow_run28: flow_run25's synthesis, placement, tree stage and routing (inputs of commits 5ea6923 and f18f1ce) with the ECO of commit d4d4f64, which also takes out the shortest delay cells on missing setup paths where hold keeps room for them (runs/flow_run25.rst, runs/flow_run28.rst). Its whole sign-off run, `make signoff` at commit 4e5458e, gave SIGNOFF OPEN (not signed off): 28 checks pass, among them the mutant check on the bench with the run `refill_upsets` (27 of 30, 90.0%; 18 of 20 in control); slack is open on the three items that signoff/pending lists (setup at the slow corner -0.304 ns, hold at the fast corner -0.134 ns in both modes). The figures in the table come from that run unless the row names another. The previous design of record, flow_run25, gave SIGNOFF FAIL with setup -0.359 ns, hold -0.134 ns and the mutant check at 83.3% (runs/flow_run25.rst); flow_run19 gave setup -0.318 ns and hold -0.162 ns (runs/flow_run19.rst). Two later trials against the worst setup paths were not adopted (runs/flow_run29.rst). Release 1.0 (flow_run17, commit 0b56eae) is the last tagged hand-off; it is not signed off either (below).
+**The block is not signed off.** The design of record is flow_run28: flow_run25's synthesis, placement, tree stage and routing (inputs of commits 5ea6923 and f18f1ce) with the ECO of commit d4d4f64, which also takes out the shortest delay cells on missing setup paths where hold keeps room for them (runs/flow_run25.rst, runs/flow_run28.rst). Its whole sign-off run, `make signoff` at commit 4e5458e, gave SIGNOFF OPEN (not signed off): 28 checks pass, among them the mutant check on the bench with the run `refill_upsets` (27 of 30, 90.0%; 18 of 20 in control); slack is open on the three items that signoff/pending lists (setup at the slow corner -0.304 ns, hold at the fast corner -0.134 ns in both modes). The figures in the table come from that run unless the row names another. The previous design of record, flow_run25, gave SIGNOFF FAIL with setup -0.359 ns, hold -0.134 ns and the mutant check at 83.3% (runs/flow_run25.rst); flow_run19 gave setup -0.318 ns and hold -0.162 ns (runs/flow_run19.rst). Later trials against the worst setup paths (runs/flow_run29.rst to runs/flow_run31.rst, runs/flow_run33.rst) and for the placement utilization bound (runs/flow_run32.rst) were not adopted. Release 1.0 (flow_run17, commit 0b56eae) is the last tagged hand-off; it is not signed off either (below).
 
 ## Targets and results
 
