@@ -21,7 +21,7 @@ Monywa-CPU is the processor subsystem of a radiation-tolerant satellite controll
 | IR drop | 3% per rail (block share 1.0%) | ir check passes, static, at 106.3 mW of workload power (flow_run19: 0.063% on VDD, 0.046% on VSS) | flow_run28 sign-off | met |
 | RC correlation | pre-route R and C within 5% of extraction | one generated layer RC table for every stage and the hand-off: C 0.954 to 0.973, R within 2.3% on Metal2 to Metal5 | flow_run28, `make rc-correlation` | met |
 | stage margins | WNS at placement, tree and global route within each stage's margin | 7 of 7 within | flow_run28, `make stage-slack` | met |
-| floorplan | standard cells at most 70% of the rows at placement, overall and per core half (bound derived in the plan) | 68.3% overall; halves 74.8% and 75.4%; 4 and 4 cells outside their halves. flow_run32 met it (69.4% and 69.4%, no cell outside) with setup 0.42 ns worse, not adopted | flow_run28 (flow_run25's placement), `make check-floorplan`, `make density` | open |
+| floorplan | standard cells at most 70% of the rows at placement, overall and per core half (bound derived in the plan) | 68.3% overall; halves 74.8% and 75.4%; 4 and 4 cells outside their halves. flow_run32 met it (69.4% and 69.4%, no cell outside) with setup 0.42 ns worse, not adopted | flow_run28 (flow_run25's placement), `make check-floorplan` and `make density` of commit 47d5f5c | open |
 | equivalence (own) | routed netlist equal to the RTL | EQUIVALENT, with the layout's 1,226 clock gate copies proven equal to their originals and merged; both bad cases fail | flow_run28, `make equivalence` | met |
 | bench, coverage | every run passes, 90% lines and branches | 17 of 17 bench items on the RTL, 24 of 24 gate-level items, coverage passes | flow_run28 sign-off | met |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90.0%), 18 of 20 in control (flow_run25's sign-off: 25 of 30, before `refill_upsets`) | flow_run28 sign-off | met |
@@ -72,7 +72,7 @@ The project needs OpenROAD-flow-scripts with the `ihp-sg13g2` platform in `$FLOW
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command that CI runs: bench, coverage and mutants beside the flow at full size through routing and the ECO; then the flow gate, the early sign-off and every own check side by side, each first on its bad input |
+| `make ci` | the test command that CI runs: bench, coverage and mutants beside the flow at full size through routing and the ECO; then the flow gate, the early sign-off and every own check side by side, each first on its bad input (`.ci/run` from a fresh clone of commit 110fa7f with an empty build and home: 22 min 29 s on 8 threads of this machine) |
 | `make bench` | the testbench on the RTL, as the sign-off command runs it |
 | `make eco` | synthesis, floorplan, placement, clock tree, routing and the ECO stage |
 | `make handoff` | the routed database, GDS, LEF, DEF, Liberty and SPEF at each corner, netlist, SDC of both modes and the technology set-up into `build/handoff/`, each read back in a fresh session |
