@@ -43,7 +43,7 @@ Closed since flow_run19: the cache macros' writes are stopped through the bit ma
 
 Open (each in signoff/pending with its best figure and cause):
 
-- Setup at the slow corner: -0.304 ns (flow_run28's sign-off; -0.359 ns in flow_run25's, -0.318 ns in flow_run19's with far more failing ends). The worst paths run from core 0's stopped flag into the execute-to-memory register's main and shadow copies: synthesis folds the restore selection into the stage's result select, so the flag's fan-out tree of weak buffers and the hold delay that the tree stage put on its trunk lie on the stage's result paths (runs/flow_run29.rst). Moving that hold delay onto side branches after routing found no branch with setup room (flow_run28); keeping each stage register's data input as a net put the restore selection last but cost 0.8 ns on the stages' own paths, and sizing up weak cells on near-missing paths behind the tree gained 0.05 ns after the ECO for 0.04 ns of hold (flow_run29); timing the restore flags short in synthesis slowed the result paths (flow_run30, -1.092 ns), and sixty rounds of padding on short branches improved hold to -0.105 ns by the flow's own timing but put delay cells on the shadow check bits' long paths (flow_run31, setup -0.347 ns with more failing ends). Keeping the flags' trunks out of the tree stage's general hold repair took the trunk delay off these paths, but the padding then went onto the execute stage's long paths into the shadow check bits, and the ECO found room for 60 of 1,125 delay cells (flow_run33, -0.477 ns after the ECO). Giving synthesis the plan's 0.3 ns budget for the shadow check bits' encoder on every rising-edge path brought the sign-off's setup to -0.186 ns (flow_run34), with hold at -0.165 ns at 35 ends; it waits on the layer RC table's model of Metal3, which read 0.948 of extraction on that netlist (0.954 on flow_run28) against the 5% limit. Then the error sample's loop, whose two halves still sum to -0.24 to -0.30 ns routed, now short on the detection side (the comparators and the OR tree). A tree that follows the fields was slower (flow_run23).
+- Setup at the slow corner: -0.304 ns (flow_run28's sign-off; -0.359 ns in flow_run25's, -0.318 ns in flow_run19's with far more failing ends). The worst paths run from core 0's stopped flag into the execute-to-memory register's main and shadow copies: synthesis folds the restore selection into the stage's result select, so the flag's fan-out tree of weak buffers and the hold delay that the tree stage put on its trunk lie on the stage's result paths (runs/flow_run29.rst). Moving that hold delay onto side branches after routing found no branch with setup room (flow_run28); keeping each stage register's data input as a net put the restore selection last but cost 0.8 ns on the stages' own paths, and sizing up weak cells on near-missing paths behind the tree gained 0.05 ns after the ECO for 0.04 ns of hold (flow_run29); timing the restore flags short in synthesis slowed the result paths (flow_run30, -1.092 ns), and sixty rounds of padding on short branches improved hold to -0.105 ns by the flow's own timing but put delay cells on the shadow check bits' long paths (flow_run31, setup -0.347 ns with more failing ends). Keeping the flags' trunks out of the tree stage's general hold repair took the trunk delay off these paths, but the padding then went onto the execute stage's long paths into the shadow check bits, and the ECO found room for 60 of 1,125 delay cells (flow_run33, -0.477 ns after the ECO). Giving synthesis the plan's 0.3 ns budget for the shadow check bits' encoder on every rising-edge path brought the sign-off's setup to -0.186 ns (flow_run34), with hold at -0.165 ns at 35 ends; it waits on the layer RC table's model of Metal3, which read 0.948 of extraction on that netlist (0.954 on flow_run28) against the 5% limit. With the table's neighbour occupancy measured again every layer came within 1.5%, but that run's setup after the ECO was -0.426 ns (flow_run35). Then the error sample's loop, whose two halves still sum to -0.24 to -0.30 ns routed, now short on the detection side (the comparators and the OR tree). A tree that follows the fields was slower (flow_run23).
 - Hold at the fast corner: -0.134 ns (flow_run28's sign-off), at shadow check bits whose SEC-DED encoder joins many short branches with long paths. The routed layout has no room near their pins for more delay cells (flow_run26); padding several branches a round, or before the general hold repair, nearly closed hold at the tree stage but cost 0.7 to 1.1 ns of setup (flow_run24, flow_run27).
 - Floorplan: the bound is re-derived in the plan (Floorplan, Placement utilization bound) from global routing and the density of each half: routing does not bind (no overflow over the real capacity, Metal2 at 64.6%), but the halves end at 97 to 98% of their rows and the ECO found no room for 701 of 765 delay cells, so a half may be at most 70% full at placement, counted as standard cells over rows. flow_run28 meets it overall (68.3%) and misses it in both halves (74.8% and 75.4%), with 4 and 4 cells outside them. flow_run32 moved the cores' regions 80 um into the strip between the halves and met it, and hold improved, but setup after the ECO was 0.42 ns worse, at counter and divider check bits where the padding lay on long paths; it was not adopted (runs/flow_run32.rst).
 
