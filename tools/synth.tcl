@@ -82,6 +82,11 @@ set_timing_derate -late 1.10
 set core_clocks [get_clocks {clk_core clk_shadow}]
 set_clock_uncertainty -setup 0.60 -from $core_clocks -fall_to [get_clocks clk_shadow]
 set_clock_uncertainty -setup 0.60 -fall_from [get_clocks clk_shadow] -to $core_clocks
+# The plan's budget for the shadow check bits (Timing budgets) asks 0.3 ns of
+# setup slack on the main copies of the slowest fields, so that the encoder
+# and the hold padding in front of the check bits fit; the rising-edge paths
+# of the two core clocks get it as uncertainty here.
+set_clock_uncertainty -setup 0.54 -rise_from $core_clocks -rise_to $core_clocks
 
 # clock gates
 # The wrappers' gates stay where the RTL put them, also those whose enable is
