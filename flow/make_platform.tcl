@@ -117,19 +117,23 @@ write_file $out/make_tracks.tcl $tracks
 set rules [split [read_file $stock/rcx_patterns.rules] \n]
 
 # routed occupancy
-# Measured on the routed signal wires of flow_run15 by the RC correlation
-# check, which prints these figures for every routed design it reads. For
-# each layer: the share of each side of a wire whose nearest other wire lies
-# one, two and up to six tracks away, the shares of its length with metal
-# crossing below only, above only and on both sides, the share of its length
-# that runs across the layer's direction, the mean length of a routed piece
-# in um, and the layer's shares of all signal wire and of all clock wire.
-# Metal1 carries no routed wire and takes the figures of Metal2.
+# Measured on the routed signal wires of flow_run28 by the RC correlation
+# check, which prints these figures for every routed design it reads (the
+# CI run of commit 110fa7f). For each layer: the share of each side of a
+# wire whose nearest other wire lies one, two and up to six tracks away, the
+# shares of its length with metal crossing below only, above only and on
+# both sides, the share of its length that runs across the layer's
+# direction, the mean length of a routed piece in um, and the layer's shares
+# of all signal wire and of all clock wire. Metal1 carries no routed wire and
+# takes the figures of Metal2. The figures measured on flow_run15 put a
+# neighbour on the next track beside 27% of Metal3's sides where the later
+# designs have 19%, and the table's Metal3 capacitance then read 0.954 of
+# extraction on flow_run28 and 0.948 on flow_run34.
 set occupancy {
-  Metal2 { sides { 0.232 0.238 0.147 0.097 0.065 0.050 } crossed { 0.080 0.556 0.135 } across 0.057 piece 2.687 signal 0.195 clock 0.174 }
-  Metal3 { sides { 0.269 0.376 0.143 0.078 0.039 0.028 } crossed { 0.144 0.252 0.367 } across 0.011 piece 6.232 signal 0.301 clock 0.376 }
-  Metal4 { sides { 0.309 0.380 0.115 0.052 0.024 0.028 } crossed { 0.265 0.129 0.399 } across 0.008 piece 13.138 signal 0.256 clock 0.325 }
-  Metal5 { sides { 0.180 0.405 0.135 0.097 0.039 0.026 } crossed { 0.578 0.142 0.028 } across 0.008 piece 19.977 signal 0.248 clock 0.125 }
+  Metal2 { sides { 0.190 0.262 0.157 0.103 0.067 0.052 } crossed { 0.076 0.559 0.141 } across 0.068 piece 2.538 signal 0.199 clock 0.229 }
+  Metal3 { sides { 0.189 0.427 0.166 0.092 0.042 0.026 } crossed { 0.145 0.251 0.378 } across 0.011 piece 6.323 signal 0.298 clock 0.375 }
+  Metal4 { sides { 0.276 0.430 0.118 0.040 0.020 0.030 } crossed { 0.287 0.131 0.397 } across 0.008 piece 13.471 signal 0.259 clock 0.280 }
+  Metal5 { sides { 0.129 0.416 0.154 0.106 0.051 0.024 } crossed { 0.598 0.141 0.030 } across 0.008 piece 21.607 signal 0.244 clock 0.116 }
 }
 dict set occupancy Metal1 [dict get $occupancy Metal2]
 
