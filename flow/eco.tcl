@@ -178,6 +178,8 @@ if { $electrical > 0 } {
 # the tree stage's margin, which allows for estimates, is not needed here;
 # with it the ECO padded the 1,616 ends of flow_run18 below 0.1 ns.
 set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
+source $::env(PROJECT_DIR)/flow/delay_move.tcl
+lappend report "$moved_delays delay cells moved onto the short input of their driver for setup"
 source $::env(PROJECT_DIR)/flow/setup_swap.tcl
 lappend report "$shortened delay cells made shorter in place for setup, $removed of them taken out"
 source $::env(PROJECT_DIR)/flow/setup_resize.tcl
@@ -194,8 +196,11 @@ if { [worst_slack -min] < $::env(HOLD_SLACK_MARGIN) } {
 # new cells into free room near their pins
 # Each new cell goes into the nearest run of filler sites, within 10 rows
 # and 40 um of the place that its insertion gave it, beside the pin that it
-# drives, and every other cell stays where it was routed. A cell that finds
-# no such room is taken out again and its pin left as it was. The legalizer
+# drives, and every other cell stays where it was routed. Where no run is
+# wide enough, the neighbours slide along their row to open one, or a delay
+# cell nearby that hold no longer needs gives up its sites
+# (flow/slide_room.tcl). A cell that finds no room in any of these ways is
+# taken out again and its pin left as it was. The legalizer
 # does not serve here: run over all cells at 88% utilization it moved 827
 # cells of flow_run18 by more than 12 rows and touched 174,647, so that
 # 125,963 nets were routed again and setup fell from -0.436 to -1.321 ns;
@@ -341,9 +346,26 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   cut_room [$box xMin] [$box xMax] [$box yMin]
 }
+source $::env(PROJECT_DIR)/flow/slide_room.tcl
+row_cells_build $added
+harvest_index $added
+set slid_into 0
+set harvested_into 0
 foreach inst $added {
   lassign [$inst getLocation] x y
   set room [take_room $x $y [[$inst getMaster] getWidth] $limit]
+  if { ![llength $room] } {
+    set room [slide_room $x $y [[$inst getMaster] getWidth] $limit]
+    if { [llength $room] } {
+      incr slid_into
+    }
+  }
+  if { ![llength $room] } {
+    set room [harvest_room $x $y [[$inst getMaster] getWidth] $limit]
+    if { [llength $room] } {
+      incr harvested_into
+    }
+  }
   if { ![llength $room] } {
     lappend unplaced $inst
     continue
@@ -352,6 +374,7 @@ foreach inst $added {
   $inst setOrient [dict get $row_orient $row_y]
   $inst setLocation $place $row_y
   $inst setPlacementStatus PLACED
+  row_cells_add $inst
   set distance [expr { $distance + abs($place - $x) + abs($row_y - $y) }]
   incr placed
 }
@@ -360,12 +383,14 @@ foreach inst $unplaced {
 }
 lappend report [format "%d new cells placed in free room, %.1f um from their pins on average; %d without room within 40 um taken out again" \
   $placed [expr { $placed ? $distance / $placed / $micron : 0.0 }] [llength $unplaced]]
+lappend report "$slid_into of them placed where $slid_cells cells slid along their rows, each by 10 um at most"
+lappend report "$harvested_into of them placed where $harvested delay cells that hold no longer needed were taken out"
 lappend report "[llength $resized] cells resized by the design repair"
 check_placement -verbose
 
 # nets whose pins were added, removed, resized or moved
 set touched {}
-foreach net_name $::skew_nets {
+foreach net_name [concat $::skew_nets $::moved_nets] {
   dict set touched $net_name 1
 }
 set changed_cells 0
@@ -407,14 +432,14 @@ lappend report "$changed_cells cells added, removed, resized or moved; $rewired 
 
 # routing again
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_REPORT)_drc.rpt -verbose 1
 
 # antennas
 # Nets routed again can break the antenna rules again, so diodes and the
 # detailed routing are repeated while any is left, three times at most.
 for { set round 0 } { $round < 3 && [check_antennas] } { incr round } {
   repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_REPORT)_drc.rpt -verbose 1
 }
 lappend report "[check_antennas] nets break the antenna rules after $round rounds of repair"
 filler_placement $::env(FILL_CELLS)
@@ -424,7 +449,7 @@ check_placement
 write_db $::env(ECO_DB)
 lappend report "slack after the ECO is read from the written design in fresh sessions (make eco-timing)"
 
-set channel [open $::env(REPORTS_DIR)/6_0_eco.rpt w]
+set channel [open $::env(REPORTS_DIR)/$::env(ECO_REPORT).rpt w]
 puts $channel [join $report \n]
 close $channel
 puts [join $report \n]

@@ -52,8 +52,8 @@ route_config = design libraries margins routing
 final_inputs = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
 final_config = design libraries routing
 eco_inputs = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_SDC) $(PROJECT_DIR)/flow/eco.tcl \
-  $(PROJECT_DIR)/flow/sample_skew.tcl $(PROJECT_DIR)/flow/setup_swap.tcl $(PROJECT_DIR)/flow/setup_resize.tcl $(PROJECT_DIR)/flow/hold_swap.tcl \
-  $(PROJECT_DIR)/flow/shadow_hold.tcl $(PROJECT_DIR)/scripts/parasitic_corners.tcl \
+  $(PROJECT_DIR)/flow/sample_skew.tcl $(PROJECT_DIR)/flow/delay_move.tcl $(PROJECT_DIR)/flow/setup_swap.tcl $(PROJECT_DIR)/flow/setup_resize.tcl $(PROJECT_DIR)/flow/hold_swap.tcl \
+  $(PROJECT_DIR)/flow/shadow_hold.tcl $(PROJECT_DIR)/flow/slide_room.tcl $(PROJECT_DIR)/scripts/parasitic_corners.tcl \
   $(wildcard $(FLOW_ECO_SPEF))
 eco_config = design libraries margins routing eco
 
@@ -162,14 +162,23 @@ ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
 
 $(FLOW_STAMPS)/eco.sum: $(FLOW_RESULTS)/6_final.odb
 
+# The ECO runs twice. Its repairs are judged on the parasitics that it read
+# before them, and the nets that it changes keep their old wires until it
+# routes them again, so the second pass reads the first pass's routed result
+# extracted afresh and mends what the first left (flow_run38: hold -0.139 ns
+# after one pass, -0.104 ns after the second, at a counter's check bit whose
+# delay cell the first pass had taken out for setup on its estimate).
+eco_pass = PLATFORM_DIR=$(FLOW_PLATFORM) MACROS='$(FLOW_MACROS)' PROJECT_SDC=$(FLOW_SDC) \
+  ROUTED_DB=$(1) ECO_DB=$(2) ECO_SPEF=$(4) ECO_REPORT=$(3) \
+  REPORTS_DIR=$(FLOW_WORK)/reports/ihp-sg13g2/monywa_cluster/eco \
+  $(foreach name,SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN ECO_HOLD_MARGIN FILL_CELLS,$(name)='$(call config_value,$(name))') \
+  $(TIME_STAGE) $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_THREADS) $(PROJECT_DIR)/flow/eco.tcl \
+  > $(FLOW_WORK)/logs/ihp-sg13g2/monywa_cluster/eco/$(3).log 2>&1 || { tail -30 $(FLOW_WORK)/logs/ihp-sg13g2/monywa_cluster/eco/$(3).log; exit 1; }
+
 $(FLOW_ECO_RESULTS)/6_1_fill.odb: $(FLOW_STAMPS)/eco.sum $(FLOW_RESULTS)/6_final.gds
 	mkdir -p $(FLOW_ECO_RESULTS) $(FLOW_WORK)/logs/ihp-sg13g2/monywa_cluster/eco $(FLOW_WORK)/reports/ihp-sg13g2/monywa_cluster/eco
-	PLATFORM_DIR=$(FLOW_PLATFORM) MACROS='$(FLOW_MACROS)' PROJECT_SDC=$(FLOW_SDC) \
-	  ROUTED_DB=$(FLOW_RESULTS)/6_final.odb ECO_DB=$@ ECO_SPEF=$(FLOW_ECO_SPEF) \
-	  REPORTS_DIR=$(FLOW_WORK)/reports/ihp-sg13g2/monywa_cluster/eco \
-	  $(foreach name,SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN ECO_HOLD_MARGIN FILL_CELLS,$(name)='$(call config_value,$(name))') \
-	  $(TIME_STAGE) $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_THREADS) $(PROJECT_DIR)/flow/eco.tcl \
-	  > $(FLOW_WORK)/logs/ihp-sg13g2/monywa_cluster/eco/6_0_eco.log 2>&1 || { tail -30 $(FLOW_WORK)/logs/ihp-sg13g2/monywa_cluster/eco/6_0_eco.log; exit 1; }
+	$(call eco_pass,$(FLOW_RESULTS)/6_final.odb,$(FLOW_ECO_RESULTS)/6_0_pass1.odb,6_0_eco_pass1,$(FLOW_ECO_SPEF))
+	$(call eco_pass,$(FLOW_ECO_RESULTS)/6_0_pass1.odb,$@,6_0_eco,)
 	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_ECO_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_ECO_RESULTS)/5_route.sdc
 
