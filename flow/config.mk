@@ -48,6 +48,13 @@ export MACRO_PLACE_HALO = 7.56 7.56
 # about 31% to the standard cells after placement, and a half at this bound
 # ends near 92% of its rows (the plan, Floorplan, Placement utilization bound).
 export PLACED_UTILIZATION_LIMIT = 0.70
+# Each core's region reaches this far, in um, past the inner edge of its check
+# macros into the strip between the halves, which the shared unit, the port
+# registers and the pass-through fill to about a quarter. 85 um is the
+# shortest reach, in steps of 5 um, that puts both halves under the bound
+# above at placement (flow_run46: 69.7% and 69.1%; at 80 um core 0's half
+# read 70.1% in flow_run44). The same plan section derives it.
+export CORE_REGION_REACH = 85
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/pins.tcl
@@ -64,6 +71,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_post.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/resize.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/keep_in_halves.tcl
 
 # clock tree
 # The kit's fanout limit of 8 binds the tree too, so leaves take at most 8

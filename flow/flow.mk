@@ -41,7 +41,7 @@ floorplan_inputs = $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc $(FLO
   $(addprefix $(PROJECT_DIR)/flow/,floorplan.tcl scan_swap.tcl pins.tcl macros.tcl regions.tcl pdn.tcl global_route.tcl)
 floorplan_config = design libraries floorplan
 place_inputs = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $(LAYER_PARASITICS_FILE) \
-  $(addprefix $(PROJECT_DIR)/flow/,global_place_post.tcl sram_capture.tcl scan_stitch.tcl scan_enable.tcl resize.tcl)
+  $(addprefix $(PROJECT_DIR)/flow/,global_place_post.tcl sram_capture.tcl scan_stitch.tcl scan_enable.tcl resize.tcl keep_in_halves.tcl)
 place_config = design libraries placement
 cts_inputs = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_SDC) $(PROJECT_DIR)/flow/cts.tcl $(LAYER_PARASITICS_FILE) \
   $(PROJECT_DIR)/flow/shadow_hold.tcl $(PROJECT_DIR)/flow/scan_enable.tcl
@@ -252,7 +252,7 @@ early: $(FLOW_RESULTS)/3_place.def
 # standard-cell density by region and by bin, at placement, after the tree
 # stage and after the ECO, for the plan's placement utilization bound
 .PHONY: density
-density_map = DATABASE=$(1) $(OPENROAD_EXE) -exit -no_init $(PROJECT_DIR)/scripts/density_map.tcl > $(2) 2>&1 || { tail -5 $(2); exit 1; }
+density_map = REACH='$(call config_value,CORE_REGION_REACH)' DATABASE=$(1) $(OPENROAD_EXE) -exit -no_init $(PROJECT_DIR)/scripts/density_map.tcl > $(2) 2>&1 || { tail -5 $(2); exit 1; }
 density: $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/4_cts.odb $(FLOW_ECO_RESULTS)/6_final.odb
 	$(call density_map,$(FLOW_RESULTS)/3_place.odb,$(FLOW_REPORTS)/density_placed.rpt)
 	$(call density_map,$(FLOW_RESULTS)/4_cts.odb,$(FLOW_REPORTS)/density_cts.rpt)

@@ -4,9 +4,10 @@ set core [$block getCoreArea]
 
 # one region per core
 # Each core's cells stay in its half, from the outer edge to the inner edge of
-# its check macros. The strip between the halves is left to the shared unit,
-# the port registers and the pass-through, which may also use the halves, so
-# the regions are inclusive.
+# its check macros and CORE_REGION_REACH beyond, into the strip between the
+# halves. The rest of the strip is left to the shared unit, the port
+# registers and the pass-through, which may also use the halves, so the
+# regions are inclusive.
 set inner {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x16_c2_bm_bist" } {
@@ -104,11 +105,12 @@ foreach core_index { 0 1 } {
 }
 
 foreach core_index { 0 1 } {
+  set reach [expr { round($::env(CORE_REGION_REACH) * $micron) }]
   if { $core_index == 0 } {
     set x_min [$core xMin]
-    set x_max [tcl::mathfunc::max {*}[dict get $inner 0]]
+    set x_max [expr { [tcl::mathfunc::max {*}[dict get $inner 0]] + $reach }]
   } else {
-    set x_min [tcl::mathfunc::min {*}[dict get $inner 1]]
+    set x_min [expr { [tcl::mathfunc::min {*}[dict get $inner 1]] - $reach }]
     set x_max [$core xMax]
   }
   set region [odb::dbRegion_create $block core$core_index]

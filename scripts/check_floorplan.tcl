@@ -20,7 +20,7 @@ foreach line [read_lines $config_file] {
     dict set settings $name [string trim $value]
   }
 }
-foreach name { MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_HALO FLOORPLAN_ASPECT PLACED_UTILIZATION_LIMIT } {
+foreach name { MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_HALO FLOORPLAN_ASPECT PLACED_UTILIZATION_LIMIT CORE_REGION_REACH } {
   if { ![dict exists $settings $name] } {
     puts "check_floorplan: $config_file sets no $name"
     exit 1
@@ -35,6 +35,7 @@ if { [lsearch $layers [dict get $settings MIN_ROUTING_LAYER]] < 0 } {
 }
 set halo [dict get $settings MACRO_HALO]
 set limit [dict get $settings PLACED_UTILIZATION_LIMIT]
+set region_reach [dict get $settings CORE_REGION_REACH]
 
 # cell and site sizes
 set sizes {}
@@ -331,8 +332,8 @@ if { $overall > $limit } {
 # placement and are dissolved before any buffer is added, so the placed
 # design has none. Each half is taken again from the macros, as the
 # floorplan makes it: from the core's outer edge to the inner edge of the
-# core's check macros. Its cells must lie inside it, and its rows may be no
-# fuller than the limit.
+# core's check macros and CORE_REGION_REACH beyond. Its cells must lie
+# inside it, and its rows may be no fuller than the limit.
 foreach core { 0 1 } {
   set edges {}
   foreach macro $macros {
@@ -347,9 +348,9 @@ foreach core { 0 1 } {
     continue
   }
   if { $core == 0 } {
-    lassign [list $core_x0 [tcl::mathfunc::max {*}$edges]] rx0 rx1
+    lassign [list $core_x0 [expr { [tcl::mathfunc::max {*}$edges] + $region_reach }]] rx0 rx1
   } else {
-    lassign [list [tcl::mathfunc::min {*}$edges] $core_x1] rx0 rx1
+    lassign [list [expr { [tcl::mathfunc::min {*}$edges] - $region_reach }] $core_x1] rx0 rx1
   }
   lassign [list $core_y0 $core_y1] ry0 ry1
   set free [row_area $rx0 $rx1]
