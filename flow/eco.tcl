@@ -152,6 +152,37 @@ foreach net [$block getNets] {
   incr fanout_buffers
 }
 lappend report "$fanout_buffers nets over the fanout limit split by a buffer"
+# Every input port drives buffers alone, as the sign-off's electrical check
+# asks. The setup repair behind the tree can take an input's buffer out
+# (flow_run46: fabric_in[74], [88], [91], [92] and [94] reached their
+# pass-through registers with no buffer between, and 2,238 buffers were taken
+# out there, against 756 in flow_run28), so a port whose net reaches any cell
+# but a buffer, an inverter or a delay cell gets a buffer of drive 1 again,
+# as the placement gave the other ports, in front of those cells. Antenna
+# diodes stay on the port's net.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" } {
+    continue
+  }
+  set loads {}
+  foreach term [$net getITerms] {
+    set master [[$term getInst] getMaster]
+    if { [$term isInputSignal] && [$master getType] ne "CORE_ANTENNACELL" && ![regexp {^sg13g2_(buf|inv|dlygate4sd[123])_} [$master getName]] } {
+      lappend loads [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+    }
+  }
+  if { ![llength $loads] } {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $loads \
+    -location [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $micron }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $micron }]] \
+    -buffer_name port_buffer -net_name port_buffer
+  incr port_buffers
+}
+lappend report "$port_buffers input ports given their buffer again"
 # Slew and capacitance misses go to the design repair, with the cells of the
 # routed design held, so that it mends with buffers alone.
 set electrical [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count] }]
