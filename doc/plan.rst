@@ -542,9 +542,42 @@ Measured on flow_run28, whose placement is flow_run25's:
 
 Global routing of the same design left 311 tracks over the adjusted capacity of the gcell edges and none over the real capacity; Metal2 was used to 64.6% of its tracks, Metal3 to 56.9%, Metal4 to 54.1% and Metal5 to 37.4%, and 0.3% of the die was above what detailed routing can fill (113% at the tightest, in core 0's half). Detailed routing ended without violations. Routing therefore does not bind at these densities. Room for cells does: the standard cells grew 31% from placement to the end (2.337 to 3.059 mm2), in the halves by 29 to 31%, which left each half about 2% of its rows free, and the ECO found no free run of sites within 40 um of their pins for 701 of the 765 delay cells that it planned. The strip between the halves, which holds the shared unit, the port registers and the pass-through, used 37% of its rows.
 
-A half is therefore no fuller than 70% at placement: with the measured growth of 31% it ends near 92% of its rows, and keeps about 8% (0.12 mm2 a half) for the ECO and the legalizer. The whole core is held to the same figure. flow_run28 meets it for the whole core (68.3%) and misses it in both halves (74.8% and 75.4%).
+A half is therefore no fuller than 70% at placement: with the measured growth of 31% it ends near 92% of its rows, and keeps about 8% (0.12 mm2 a half) for the ECO and the legalizer. The whole core is held to the same figure. flow_run28 met it for the whole core (68.3%) and missed it in both halves (74.8% and 75.4%).
 
-A trial (flow_run32) moved each core's region 80 um past its check macros into the strip, which put both halves at 69.4% and the strip at 59.2% at placement, and pulled the few core cells that the repairs leave in the strip back into their half. It met the bound, and the ECO then found room for 223 delay cells instead of 64, but the wider regions added 4.8% of wire and the hold padding came out different, and setup after the ECO was 0.42 ns worse. The outline is frozen and the halves' cells are what the frozen RTL needs, so the bound stays open on the design of record.
+A trial (flow_run32) moved each core's region 80 um past its check macros into the strip, which put both halves at 69.4% and the strip at 59.2% at placement, and pulled the few core cells that the repairs leave in the strip back into their half. It met the bound, and the ECO then found room for 223 delay cells instead of 64, but the wider regions added 4.8% of wire and the hold padding came out different, and setup after the ECO was 0.42 ns worse.
+
+The ECO was then made to move a delay cell off a long path onto the one short input of its driver that needs it, to find room for its new cells by sliding a row's cells apart or in place of delay cells that hold no longer needs, and to run twice (runs/flow_run36.rst). With it, each core's region reaches 85 um past its check macros into the strip (``CORE_REGION_REACH``), the shortest reach in steps of 5 um that puts both halves under the bound with the netlist of the synthesis budget of Timing budgets, Paths; at 80 um core 0's half read 70.1%. A step after detailed placement puts the core cells that the repairs leave in the strip back into their half. Measured on flow_run46, whose layout the design of record (flow_run49) keeps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Rows
+     - Placed
+     - After the tree stage
+     - After the ECO
+   * - half of core 0
+     - 1.620 mm2
+     - 69.7%
+     - 91.0%
+     - 91.4%
+   * - half of core 1
+     - 1.621 mm2
+     - 69.1%
+     - 90.6%
+     - 91.0%
+   * - strip between the halves
+     - 0.182 mm2
+     - 64.2%
+     - 72.0%
+     - 72.2%
+   * - whole core
+     - 3.423 mm2
+     - 69.1%
+     - 89.8%
+     - 90.2%
+
+The halves end at 91% of their rows, as the bound intends, every core cell lies inside its half, and the ECO's two passes left 88 and 86 of their new cells without room. Global routing left no overflow over the real capacity (337 tracks over the adjusted capacity, Metal2 at 69.6%). The design of record meets the bound.
 
 Power grid
 ----------
