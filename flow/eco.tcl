@@ -158,8 +158,12 @@ lappend report "$fanout_buffers nets over the fanout limit split by a buffer"
 # pass-through registers with no buffer between, and 2,238 buffers were taken
 # out there, against 756 in flow_run28), so a port whose net reaches any cell
 # but a buffer, an inverter or a delay cell gets a buffer of drive 1 again,
-# as the placement gave the other ports, in front of those cells. Antenna
-# diodes stay on the port's net.
+# as the placement gave the other ports, in front of those cells, beside
+# them, so that it drives no long wire: placed at the port, the five buffers
+# of flow_run49 drove wires that broke the slew limit, and the design repair
+# that mended them rebuffered a reset net as well and left core 0's error
+# sample 0.25 ns short of its recovery time. Antenna diodes stay on the
+# port's net.
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -176,9 +180,15 @@ foreach bterm [$block getBTerms] {
   if { ![llength $loads] } {
     continue
   }
-  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
+  }
   insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $loads \
-    -location [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $micron }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $micron }]] \
+    -location [list [expr { $sum_x / [llength $loads] / $micron }] [expr { $sum_y / [llength $loads] / $micron }]] \
     -buffer_name port_buffer -net_name port_buffer
   incr port_buffers
 }
