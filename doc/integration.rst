@@ -226,7 +226,7 @@ Scan
 Status of the design
 --------------------
 
-The design of record after release 1.0 is flow_run28: flow_run25's layout with the ECO of commit d4d4f64. It has the same pins, outline, grid, pass-through and clock constraints as the release; inside, the cache macros' writes are stopped through their bit mask instead of WEN. It is not signed off: its whole sign-off run (``make signoff`` at commit 4e5458e) misses setup at the slow corner by 0.304 ns (631 of 38,426 endpoints) and hold at the fast corner by 0.134 ns (97 endpoints, at shadow check bits) in both modes, and passes every other check, among them the mutant check, every slew, capacitance and fanout item, DRC, LVS, antennas, the grid and IR drop. Its hand-off views were written and read back in that run; the read-back's timing at the slow corner in the functional mode gave setup -0.342 ns beside the flow's -0.342 ns, and at the fast corner hold -0.118 ns beside the flow's -0.118 ns. flow_run25 with its own ECO (commit b5f3697) gave setup -0.359 ns and hold -0.134 ns in its whole sign-off and failed the mutant check at 83.3%. The design of record before it was flow_run19 (flow inputs of commit 118c439). It is not signed off either: its whole sign-off run misses setup at the slow corner by 0.318 ns (1,105 of 38,411 endpoints, at the error sample's write paths first) and hold at the fast corner by 0.162 ns (104 endpoints, at shadow check bits), in both modes, and passes every other check, among them every slew, capacitance and fanout item, DRC, LVS, antennas, the grid and IR drop (0.063% at 106.3 mW). The hold misses lie on paths from ``clk_core`` into ``clk_shadow`` registers, so the block still leaves no room for a lag error between the two core clocks. Its hand-off views were written and read back by the same ``make signoff``: 171,431 instances and 38,054 fill cells in the DEF, 463 signal pins and the supplies in the LEF, 338 cells and 465 labels in the GDS, every corner's Liberty, and in STA the netlist with its parasitics and constraints at -0.378 ns setup and -0.143 ns hold in the functional mode, beside the flow's -0.379 and -0.143 ns. The table of views below gives release 1.0's figures.
+The design of record after release 1.0 is flow_run50: synthesis with the specification's setup budget for the shadow check bits, the layer RC table measured again, each core's placement region 85 um into the strip between the halves, and the two-pass ECO of commit f6eb4c3. It has the same pins, outline, grid, pass-through and clock constraints as the release; inside, the cache macros' writes are stopped through their bit mask instead of WEN. It is not signed off: its whole sign-off run (``make signoff`` at commit f6eb4c3) misses setup at the slow corner by 0.267 ns (528 of 38,543 endpoints, the worst from core 1's error sample into its register-file row gates) and hold at the fast corner by 0.039 ns (7 endpoints, at shadow check bits of the execute-to-memory registers) in both modes, and passes every other check, among them the mutant check, every slew, capacitance and fanout item, recovery and removal, DRC, LVS, antennas, the grid and IR drop (at 108.1 mW). The hold misses lie on paths from ``clk_core`` into ``clk_shadow`` registers, so the block still leaves no room for a lag error between the two core clocks. Its hand-off views were written and read back in that run: 463 signal pins and the supplies in the LEF, every corner's Liberty, and in STA the netlist with its parasitics and constraints at -0.267 ns setup and -0.024 ns hold in the functional mode, beside the flow's -0.267 and -0.024 ns. The design of record before it was flow_run28 (flow_run25's layout with the ECO of commit d4d4f64), whose whole sign-off run at commit 4e5458e missed setup by 0.304 ns (631 endpoints) and hold at the fast corner by 0.134 ns (97 endpoints); before that flow_run19, which missed setup by 0.318 ns and hold by 0.162 ns. Neither is signed off. The table of views below gives release 1.0's figures.
 
 Release 1.0 is not signed off. Its whole sign-off run (flow_run17) misses setup at the slow corner by 1.056 ns (3,979 of 37,953 endpoints) and hold at the fast corner by 0.548 ns (88 endpoints) and at the typical corner by 0.120 ns (3 endpoints), in both modes. Every slew, capacitance and fanout item passes, and so do DRC, LVS, antennas, the grid, IR drop (0.050% at 97.1 mW), crossings and equivalence of the netlists. The hold misses lie on paths from ``clk_core`` into shadow bank clock-gate enables, so the block leaves no room for a lag error between the two core clocks yet.
 

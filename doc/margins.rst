@@ -153,6 +153,67 @@ Over all nets extraction gave 0.991 times the table's capacitance and 1.004 time
 
 Every prediction lies within its margin, and after the tree within 0.03 ns, well inside the margins derived from flow_run15. The margins are kept until more runs of this kind show their spread.
 
+Correlation record: flow_run46
+------------------------------
+
+Read by the own checks inside flow_run46's whole sign-off run (``make signoff`` at commit c27dd65). The layer RC table's occupancy was measured on flow_run28's routed wires, not on this layout: the regions reach 85 um further, and the synthesis budget, the ECO and the placement all differ.
+
+The RC correlation read 166,997 routed signal nets with 8,848 mm of wire. Every judged layer lies within 2.2% at both corners: Metal2 R 1.019 C 0.982, Metal3 R 1.009 C 1.009, Metal4 R 0.997 C 0.978, Metal5 R 1.002 C 1.014 (extracted over the table). Over all nets extraction gave 0.996 times the table's capacitance and 1.004 times its resistance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Check
+     - Predicted (ns)
+     - Extracted (ns)
+     - Difference (ns)
+     - Margin (ns)
+   * - placement
+     - slow setup
+     - -0.073
+     - -0.368
+     - +0.295
+     - 1.10
+   * - clock tree
+     - slow setup
+     - -0.168
+     - -0.368
+     - +0.200
+     - 0.45
+   * - clock tree
+     - slow hold
+     - +0.243
+     - +0.227
+     - +0.016
+     - 0.26
+   * - clock tree
+     - fast hold
+     - -0.102
+     - -0.118
+     - +0.016
+     - 0.16
+   * - global route
+     - slow setup
+     - -0.175
+     - -0.368
+     - +0.193
+     - 0.45
+   * - global route
+     - slow hold
+     - +0.245
+     - +0.227
+     - +0.018
+     - 0.26
+   * - global route
+     - fast hold
+     - -0.102
+     - -0.118
+     - +0.016
+     - 0.16
+
+Every prediction lies within its margin. Setup after the tree and after global routing is now predicted 0.19 to 0.20 ns better than extraction gives on the routed design before the ECO, against 0.02 ns on flow_run15: the table's capacitance is right on average, so the difference lies in the estimated wires and the routed detours of the halves at 91% of their rows, which was not read further. The margins stay as derived.
+
 Correlation record: flow_run15
 ------------------------------
 

@@ -103,3 +103,20 @@ flow_run49: flow_run46 with input buffers in the ECO
 ----------------------------------------------------
 
 The ECO (``flow/eco.tcl``, commit c2d9f79) gives every input port whose net reaches a cell other than a buffer, an inverter or a delay cell a buffer of drive 1 in front of those cells, before its repairs; on flow_run46's routed design it put five back, on the five ports that the sign-off named. A first form that took only buffers as such gave 24 ports a buffer, among them 18 ``fabric_in`` ports in front of their inverters of drive 8 and ``rst_core_n`` in front of its delay cell, which the sign-off had passed, and was dropped. After the ECO: setup -0.267 ns (TNS -75.32), hold -0.024 ns (TNS -0.06), by the flow's own timing.
+
+Whole sign-off of flow_run49, and flow_run50
+--------------------------------------------
+
+``make signoff`` at commit 8af202f on flow_run49's build took 1 h 11 min 11 s, with a largest process of 12.7 GB. It gave SIGNOFF FAIL (not signed off): 28 checks passed, the electrical check among them (19 of 19, the five ports buffered), and the slack check failed on one item that signoff/pending does not list besides the three that it does: recovery at the slow corner, -0.246 ns, from the ``clk_shadow`` reset register to the reset pin of core 0's error sample register 0 (1 of 13,762 ends). The flow's own timing showed the same miss (-0.25 ns) in its group of asynchronous checks, which the ECO does not repair. Its cause: the five port buffers stood at their ports and drove wires that broke the slew limit, so the ECO's first pass ran the design repair, which also rebuffers nets that break no limit, and a reset net of core 0's sample came out 0.77 ns slower than its siblings'. Setup was -0.267 ns (528 ends, 71.76 ns) and hold -0.039 ns (7 ends) in both modes, as in flow_run46; mutants 27 of 30 and 18 of 20.
+
+flow_run50 puts each port buffer at the centroid of the cells that it drives (commit f6eb4c3). The ECO's first pass then found no slew, capacitance or fanout miss and ran no design repair; the recovery of core 0's sample is met by 0.12 ns. After the ECO: setup -0.267 ns (TNS -74.88), hold -0.024 ns (TNS -0.06), by the flow's own timing.
+
+Whole sign-off of flow_run50
+----------------------------
+
+``make signoff`` at commit f6eb4c3 on flow_run50's build took 58 min 24 s with the hand-off views and the own checks, with a largest process of 12.0 GB. It gave SIGNOFF OPEN (not signed off): 28 checks passed, among them electrical (19 of 19), recovery and removal, the mutant check (27 of 30, 90%; 18 of 20 in control, 90%; survivors 2, 18 and 32, and 106 and 109 in control), bench, coverage, gate-level simulation, DRC, LVS, antennas, the grid, IR drop at 108.1 mW and equivalence; slack is open on the three items that signoff/pending lists:
+
+- setup at the slow corner, -0.267 ns, 528 of 38,543 ends, 71.58 ns in all, the worst from core 1's error sample to a register-file row gate;
+- hold at the fast corner, -0.039 ns, 7 ends, in both modes, the worst from core 1's ``mscratch`` main copy to the execute-to-memory register's shadow check bit 9.
+
+The hand-off views were read back: setup -0.267 ns (TNS -74.67) and hold -0.024 ns in the functional mode, beside the flow's -0.267 ns (TNS -74.88) and -0.024 ns. The own checks passed, each first failing on its bad input: four-state, scan shift, floorplan, clock insertion (-2 ps at slow, -1 ps at fast), equivalence (1,343 clock gate copies merged, EQUIVALENT), RC correlation (every judged layer within 2.2%), stage slack (7 of 7). runs/signoff.csv holds this run's figures.
