@@ -108,6 +108,44 @@ puts "shadow hold: $added delay cells in front of shadow copies"
 # input with 4.95 ns of setup slack on the shortest path into a shadow copy
 # with 0.81 ns). The cell delays only that branch.
 set branch_added 0
+# On the routed design a branch cell goes beside its pin, and where the rows
+# there hold no free run for it the ECO takes it out again: in both passes of
+# flow_run50's ECO about 87 new cells found no room, and the same branch pins
+# were chosen in each pass, so the shadow check bits 9 to 11 of the
+# execute-to-memory registers stayed 0.02 ns short of hold. The search then
+# goes on back along the same shortest path to the next pin whose long paths
+# keep room for the cell and beside which a free run lies; where there is
+# none, the first pin is kept, since sliding or a spare delay cell may still
+# give it room.
+proc branch_room { pin cell } {
+  if { ![info exists ::shadow_hold_routed] } {
+    return 1
+  }
+  set width [[[ord::get_db] findMaster $cell] getWidth]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  set y [expr { $::row_base + round(double($y - $::row_base) / $::row_height) * $::row_height }]
+  set limit [expr { round(40.0 * [[ord::get_db_block] getDbUnitsPerMicron]) }]
+  for { set step 0 } { $step <= 10 } { incr step } {
+    foreach row_y [lsort -unique [list [expr { $y + $step * $::row_height }] [expr { $y - $step * $::row_height }]]] {
+      if { ![dict exists $::free_runs $row_y] } {
+        continue
+      }
+      set dy [expr { abs($row_y - $y) }]
+      foreach run [dict get $::free_runs $row_y] {
+        lassign $run x0 x1
+        if { $x1 - $x0 < $width } {
+          continue
+        }
+        set place [expr { min(max($x, $x0), $x1 - $width) }]
+        if { $dy + abs($place - $x) <= $limit } {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+set branch_moved_back 0
 # Each round pads one branch of each pin, and a check bit's encoder joins
 # many short branches: behind the tree of flow_run18, twelve rounds still
 # padded 554 pins in the last and left fast hold at -0.33 ns, every pin with
@@ -122,6 +160,7 @@ for { set round 1 } { $round <= $branch_rounds } { incr round } {
       continue
     }
     set cell ""
+    set first {}
     set points [get_property [lindex [find_timing_paths -path_delay min -to $pin -group_path_count 1] 0] points]
     set reversed [lreverse [lrange $points 0 end-1]]
     for { set index 0 } { $index < [llength $reversed] - 1 } { incr index } {
@@ -141,9 +180,21 @@ for { set round 1 } { $round <= $branch_rounds } { incr round } {
       } elseif { $setup >= $short_room } {
         set cell $short_delay
       }
+      if { $cell ne "" && ![branch_room $branch $cell] } {
+        if { ![llength $first] } {
+          set first [list $branch $cell]
+        }
+        set cell ""
+      }
       if { $cell ne "" } {
+        if { [llength $first] } {
+          incr branch_moved_back
+        }
         break
       }
+    }
+    if { $cell eq "" && [llength $first] } {
+      lassign $first branch cell
     }
     if { $cell eq "" } {
       incr unplaced
@@ -166,4 +217,4 @@ for { set round 1 } { $round <= $branch_rounds } { incr round } {
   }
 }
 set_dont_use [get_lib_cells [list $long_delay $short_delay]]
-puts "shadow hold: $branch_added delay cells on short branches"
+puts "shadow hold: $branch_added delay cells on short branches, $branch_moved_back of them further back on their path, where a free run lay beside the pin"
