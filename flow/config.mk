@@ -92,8 +92,13 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl
 # margins
 # Hold is repaired to 0.1 ns beyond zero, since hold into this kit's SRAMs
 # and the shadow copies' 1.2 ns requirement lose that much between the tree
-# and extraction. Setup is repaired to zero and judged again after routing.
-export SETUP_SLACK_MARGIN = 0.0
+# and extraction. Behind the tree, setup is repaired to 0.2 ns beyond zero,
+# and the general hold repair keeps that much setup slack on the paths that
+# it pads: the stage slack record of flow_run46 and flow_run50 reads setup
+# after the tree 0.19 to 0.20 ns better than extraction gives on the routed
+# design, so hold padding that leaves a path 0.2 ns of estimated setup slack
+# leaves it about none once routed.
+export SETUP_SLACK_MARGIN = 0.2
 export HOLD_SLACK_MARGIN = 0.1
 
 # eco

@@ -83,8 +83,14 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 unset_dont_use [get_lib_cells $hold_only]
 # Hold repair may add buffers up to 40% of the cells' count: with the default
 # of 20% it stopped at -0.81 ns (flow_run10), which left the rest to the ECO
-# on the routed design, where the rows are full.
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40
+# on the routed design, where the rows are full. It keeps the setup margin on
+# the paths that it pads, since the estimates here read setup 0.2 ns better
+# than the routed design (the margins in flow/config.mk): with none, its
+# padding left core 1's error sample loop, the shadow check bits and the
+# main copies behind them 0.2 to 0.4 ns short once routed (flow_run50,
+# 528 ends after the ECO; flow_run54 with the margin, setup -0.225 ns and
+# TNS -8.52 ns after the ECO).
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -max_buffer_percent 40
 set_dont_use [get_lib_cells $hold_only]
 source $::env(PROJECT_DIR)/flow/shadow_hold.tcl
 
