@@ -226,7 +226,7 @@ Scan
 Status of the design
 --------------------
 
-The design of record after release 1.0 is flow_run50: synthesis with the specification's setup budget for the shadow check bits, the layer RC table measured again, each core's placement region 85 um into the strip between the halves, and the two-pass ECO of commit f6eb4c3. It has the same pins, outline, grid, pass-through and clock constraints as the release; inside, the cache macros' writes are stopped through their bit mask instead of WEN. It is not signed off: its whole sign-off run (``make signoff`` at commit f6eb4c3) misses setup at the slow corner by 0.267 ns (528 of 38,543 endpoints, the worst from core 1's error sample into its register-file row gates) and hold at the fast corner by 0.039 ns (7 endpoints, at shadow check bits of the execute-to-memory registers) in both modes, and passes every other check, among them the mutant check, every slew, capacitance and fanout item, recovery and removal, DRC, LVS, antennas, the grid and IR drop (at 108.1 mW). The hold misses lie on paths from ``clk_core`` into ``clk_shadow`` registers, so the block still leaves no room for a lag error between the two core clocks. Its hand-off views were written and read back in that run: 463 signal pins and the supplies in the LEF, every corner's Liberty, and in STA the netlist with its parasitics and constraints at -0.267 ns setup and -0.024 ns hold in the functional mode, beside the flow's -0.267 and -0.024 ns. The design of record before it was flow_run28 (flow_run25's layout with the ECO of commit d4d4f64), whose whole sign-off run at commit 4e5458e missed setup by 0.304 ns (631 endpoints) and hold at the fast corner by 0.134 ns (97 endpoints); before that flow_run19, which missed setup by 0.318 ns and hold by 0.162 ns. Neither is signed off. The table of views below gives release 1.0's figures.
+The design of record after release 1.0 is flow_run55: synthesis with the specification's setup budget for the shadow check bits, the layer RC table measured again, each core's placement region 85 um into the strip between the halves, the two-pass ECO of commit f6eb4c3 with its short-branch delay cells moved back to free room, and a tree stage whose setup repair aims 0.2 ns beyond zero and whose general hold repair keeps that much setup slack (commit 20055dd). It has the same pins, outline, grid, pass-through and clock constraints as the release; inside, the cache macros' writes are stopped through their bit mask instead of WEN. It is not signed off: its whole sign-off run (``make signoff`` at commit 20055dd) misses setup at the slow corner by 0.151 ns (145 of 38,543 endpoints, the worst at the execute-to-memory registers' shadow check bits) and hold at the fast corner by 0.041 ns (4 endpoints, at shadow check bits of the decode-to-execute registers) in both modes, and passes every other check, among them the mutant check, every slew, capacitance and fanout item, recovery and removal, DRC, LVS, antennas, the grid and IR drop (at 108.1 mW). The hold misses lie on paths from ``clk_core`` into ``clk_shadow`` registers, so the block still leaves no room for a lag error between the two core clocks. Its hand-off views were written and read back in that run: 463 signal pins and the supplies in the LEF, every corner's Liberty, and in STA the netlist with its parasitics and constraints at -0.223 ns setup and -0.032 ns hold in the functional mode, beside the flow's -0.225 and -0.032 ns. The designs of record before it were flow_run50 (commit f6eb4c3: setup -0.267 ns at 528 endpoints, hold -0.039 ns at 7), flow_run28 (commit 4e5458e: -0.304 ns at 631, -0.134 ns at 97) and flow_run19 (-0.318 ns, -0.162 ns). None is signed off. The table of views below gives release 1.0's figures.
 
 Release 1.0 is not signed off. Its whole sign-off run (flow_run17) misses setup at the slow corner by 1.056 ns (3,979 of 37,953 endpoints) and hold at the fast corner by 0.548 ns (88 endpoints) and at the typical corner by 0.120 ns (3 endpoints), in both modes. Every slew, capacitance and fanout item passes, and so do DRC, LVS, antennas, the grid, IR drop (0.050% at 97.1 mW), crossings and equivalence of the netlists. The hold misses lie on paths from ``clk_core`` into shadow bank clock-gate enables, so the block leaves no room for a lag error between the two core clocks yet.
 

@@ -153,6 +153,67 @@ Over all nets extraction gave 0.991 times the table's capacitance and 1.004 time
 
 Every prediction lies within its margin, and after the tree within 0.03 ns, well inside the margins derived from flow_run15. The margins are kept until more runs of this kind show their spread.
 
+Correlation record: flow_run55
+------------------------------
+
+Read by the own checks inside flow_run55's whole sign-off run (``make signoff`` at commit 20055dd). flow_run55 keeps flow_run46's placement; its tree stage repairs setup to 0.2 ns beyond zero and its general hold repair keeps that much setup slack (the flow's margins), the optimism that the flow_run46 record below shows after the tree. The layer RC table's occupancy is still the one measured on flow_run28's routed wires.
+
+The RC correlation read 168,444 routed signal nets with 8,915 mm of wire. Every judged layer lies within 2.1% at both corners: Metal2 R 1.019 C 0.984, Metal3 R 1.010 C 1.010, Metal4 R 0.996 C 0.985, Metal5 R 1.002 C 1.021 (extracted over the table). Over all nets extraction gave 1.000 times the table's capacitance and 1.004 times its resistance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Check
+     - Predicted (ns)
+     - Extracted (ns)
+     - Difference (ns)
+     - Margin (ns)
+   * - placement
+     - slow setup
+     - -0.073
+     - -0.196
+     - +0.123
+     - 1.10
+   * - clock tree
+     - slow setup
+     - -0.108
+     - -0.196
+     - +0.088
+     - 0.45
+   * - clock tree
+     - slow hold
+     - +0.235
+     - +0.243
+     - -0.008
+     - 0.26
+   * - clock tree
+     - fast hold
+     - -0.063
+     - -0.089
+     - +0.026
+     - 0.16
+   * - global route
+     - slow setup
+     - -0.108
+     - -0.196
+     - +0.088
+     - 0.45
+   * - global route
+     - slow hold
+     - +0.237
+     - +0.243
+     - -0.006
+     - 0.26
+   * - global route
+     - fast hold
+     - -0.063
+     - -0.089
+     - +0.026
+     - 0.16
+
+Every prediction lies within its margin. Setup after the tree is now predicted 0.088 ns better than extraction gives, against 0.20 ns in flow_run46 and flow_run50, since the tree stage now leaves fewer paths near zero estimated slack; the paths behind the difference were not read further. The margins stay as derived.
+
 Correlation record: flow_run46
 ------------------------------
 
