@@ -69,6 +69,7 @@ module core
   // instruction cache
   logic fetch_read;
   logic [31:2] fetch_address;
+  logic [31:2] fetch_pc;
   logic icache_read_ready;
   array_read_t icache_array;
   logic instruction_ready;
@@ -138,8 +139,10 @@ module core
 
   // fetch
   // A redirect from execute wins over a refetch from decode, which is younger.
+  // A refetch starts again at the oldest word that has not issued: the one in
+  // D, or where D is empty the one in F or the next to read.
   assign redirect = execute_flush || refetch;
-  assign redirect_target = execute_flush ? execute_target : decode_control.pc;
+  assign redirect_target = execute_flush ? execute_target : (decode_control.valid ? decode_control.pc : fetch_pc);
 
   core_fetch fetch_stage (
     .clk_core,
@@ -155,6 +158,7 @@ module core
     .array(icache_array),
     .fetch_read,
     .fetch_address,
+    .fetch_pc,
     .decode_control,
     .decode_array,
     .mismatch(unit_mismatch[0]),

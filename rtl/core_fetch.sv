@@ -15,6 +15,7 @@ module core_fetch
   input array_read_t array,
   output logic fetch_read,
   output logic [31:2] fetch_address,
+  output logic [31:2] fetch_pc,
   output fetch_t decode_control,
   output array_read_t decode_array,
 
@@ -36,8 +37,9 @@ module core_fetch
   assign fetch_address = redirect ? redirect_target : (fetch.valid ? fetch.pc + 30'd1 : fetch.pc);
   assign fetch_read = (redirect || advance) && read_ready;
 
-  // A refetch starts a refill, so the word read at that edge is stale and
-  // the address is read again once the line is in.
+  // A refetch starts a refill or a sweep, so the word read at that edge is
+  // stale and the address is read again once the line is in or the sweep has
+  // ended.
   always_comb begin
     fetch_next.valid = fetch_read && !refetch;
     fetch_next.pc = fetch_address;
@@ -59,6 +61,9 @@ module core_fetch
     .mismatch(field_mismatch[0]),
     .uncorrectable(field_uncorrectable[0])
   );
+
+  // the word in F, or the next address to read where F is empty
+  assign fetch_pc = fetch.pc;
 
   // fetch to decode
   assign decode_next.valid = fetch.valid && !redirect;

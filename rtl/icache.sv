@@ -51,6 +51,8 @@ module icache
   fetch_override_t override_next;
   logic [8:0] last_read;
   logic [8:0] last_read_history;
+  logic sweep_start;
+  logic enable_start;
   logic [3:0] field_mismatch;
   logic [3:0] field_uncorrectable;
 
@@ -121,7 +123,7 @@ module icache
   assign needs_correction = decode_valid && !override_hit && cached && hit && way_error[hit_way] && !way_uncorrectable[hit_way];
   assign needs_miss = decode_valid && !override_hit && cached && !(hit && !way_uncorrectable[hit_way]);
 
-  assign instruction_ready = decode_valid && (override_hit || (cached && hit && !way_error[hit_way]));
+  assign instruction_ready = decode_valid && !enable_start && (override_hit || (cached && hit && !way_error[hit_way]));
   assign instruction = override_hit ? override.word : way_word[hit_way];
 
   // a line whose tag fails parity, or whose word cannot be corrected, is dropped
@@ -185,6 +187,15 @@ module icache
   logic take_correction;
   logic take_uncached;
 
+  // A sweep starts at the edge at which the controller leaves CACHE_IDLE for
+  // CACHE_SWEEP, after FENCE.I or when the enable of a disabled cache takes
+  // effect. No word or tag entry read at or before that edge is used after
+  // it: the macros are not read at that edge, and the words in F and D are
+  // dropped and fetched again once the sweep has ended. After FENCE.I the
+  // redirect from execute drops them; at an enable the refetch does, and the
+  // word in D does not issue at that edge.
+  assign sweep_start = control.state == CACHE_IDLE && (control.enabled != cache_enable ? cache_enable : invalidate_all);
+  assign enable_start = control.state == CACHE_IDLE && !control.enabled && cache_enable;
   assign take_action = control.state == CACHE_IDLE && control.enabled == cache_enable && !invalidate_all;
   assign take_correction = take_action && needs_correction;
   assign take_miss = take_action && needs_miss && decode_allowed;
@@ -295,14 +306,15 @@ module icache
     endcase
   end
 
-  assign refetch = take_miss;
+  assign refetch = take_miss || enable_start;
   assign read_line = control.line;
   assign read_address = {control.address, 2'b00};
   assign idle = control.state == CACHE_IDLE;
 
   // Fetch reads wait while a line is on its way in, so the refetch of the
-  // missed word cannot see the old line a second time.
-  assign read_ready = !write.valid && (control.state == CACHE_IDLE || ((control.state == CACHE_REQUEST || control.state == CACHE_WORD) && !control.line));
+  // missed word cannot see the old line a second time, and at the edge at
+  // which a sweep starts.
+  assign read_ready = !write.valid && !sweep_start && (control.state == CACHE_IDLE || ((control.state == CACHE_REQUEST || control.state == CACHE_WORD) && !control.line));
 
   // protected state
   stage_register #(

@@ -117,6 +117,17 @@ function automatic void self_modifying(program_builder b);
   record(b, A0);
 endfunction
 
+// a store that rewrites the instruction directly after a FENCE.I, in the same cached line; the second call
+// finds the line cached with the word that the first call wrote
+function automatic void fence_i_next(program_builder b);
+  for (int pass = 0; pass < 2; pass++) begin
+    b.li(T0, encode_addi(A0, ZERO, 2 + pass));
+    b.la(T1, "fence_next_rewritten");
+    b.call("fence_next");
+    record(b, A0);
+  end
+endfunction
+
 // stores made while the data cache is disabled are seen after it is enabled again
 function automatic void enable_change(program_builder b, int core);
   b.li(S5, data_base(core) + 32'h3000);
@@ -149,6 +160,20 @@ function automatic void enable_change(program_builder b, int core);
   spin(b, 100, "spin_fetch_enable");
 endfunction
 
+// the instruction cache is enabled while the words behind the enable's wait stand in F and D; they come
+// from a line that stayed valid while the cache was disabled, and a store changed one of them meanwhile
+function automatic void enable_next(program_builder b);
+  b.call("enable_site");
+  record(b, A0);
+  command(b, COMMAND_CACHE_ENABLE, 2);
+  sync_wait(b);
+  b.li(T0, encode_addi(A0, ZERO, 2));
+  b.la(T1, "enable_site_rewritten");
+  b.sw(T0, 0, T1);
+  b.call("enable_site");
+  record(b, A0);
+endfunction
+
 function automatic void program_caches(program_builder b, int core);
   prologue(b, core);
   clear_registers(b);
@@ -162,7 +187,9 @@ function automatic void program_caches(program_builder b, int core);
   b.jalr(RA, T0, 0);
   record(b, A0);
   self_modifying(b);
+  fence_i_next(b);
   enable_change(b, core);
+  enable_next(b);
   epilogue(b);
   trap_handler(b);
   b.align(32);
@@ -170,6 +197,20 @@ function automatic void program_caches(program_builder b, int core);
   b.addi(A0, ZERO, 1);
   b.ret();
   b.nop();
+  b.ret();
+  b.align(32);
+  b.label("fence_next");
+  b.sw(T0, 0, T1);
+  b.fence_i();
+  b.label("fence_next_rewritten");
+  b.addi(A0, ZERO, 1);
+  b.ret();
+  b.align(32);
+  b.label("enable_site");
+  command(b, COMMAND_CACHE_ENABLE, 3);
+  sync_wait(b);
+  b.label("enable_site_rewritten");
+  b.addi(A0, ZERO, 1);
   b.ret();
   b.org(uncached_code_base(core));
   b.li(A0, 77);
