@@ -64,7 +64,7 @@ Clocks
      - 100 MHz (10.0 ns)
      - asynchronous to both, used by the pass-through only
 
-The chip must derive ``clk_core`` and ``clk_shadow`` from one source and deliver ``clk_shadow`` 1.2 ns after ``clk_core`` at the block's pins. The block is timed with exactly that lag. A longer lag comes off the hold slack of every path from ``clk_core`` into a shadow copy or a shadow bank's clock gate, and a shorter one off the setup slack of the single-cycle path from each ``clk_core`` reset register to its ``clk_shadow`` copy. The constraints allow 50 ps of hold uncertainty on each clock, which must cover the skew between the two pins as well as the block's own. In flow_run15 those hold paths miss by 0.143 ns at the fast corner (0.210 ns in the sign-off), so the block leaves no room for a lag error yet.
+The chip must derive ``clk_core`` and ``clk_shadow`` from one source and deliver ``clk_shadow`` 1.2 ns after ``clk_core`` at the block's pins. The block is timed with exactly that lag. A shorter lag comes off the setup slack of every multicycle path from ``clk_core`` into the shadow banks and their check bits, which are captured 9.2 ns after launch and include the block's worst setup ends. A longer lag comes off the hold slack of every path into a shadow copy, check bit or shadow gate enable. The constraints allow 50 ps of hold uncertainty on each clock, which must cover the skew between the two pins as well as the block's own. In the whole sign-off of flow_run55, the design of record, shadow check bits miss setup by 0.151 ns and hold by 0.041 ns, so the lag has no tolerance in either direction yet.
 
 The falling edge of ``clk_shadow`` clocks the error sample registers, 4.0 ns after the rising edge at a 50% duty cycle. The chip must hold the duty cycle at the pins to 50% plus or minus 1%, which places the falling edge between 3.92 and 4.08 ns after the rising edge. The 80 ps come off the slack of one of the two half-cycle paths (shadow copy to error sample, and error sample to the next ``clk_core`` edge). The functional constraints carry it as 80 ps of extra setup uncertainty on every path that the falling edge launches or captures (1% of the period in the shift mode as well).
 

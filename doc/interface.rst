@@ -118,7 +118,7 @@ While the domain is in reset, ``mem_req_valid`` and ``mem_rsp_ready`` are low, s
 
 A reset discards every partial packet on both channels, every request not yet sent and every response not yet delivered to a core. The memory controller's link port is reset by the same ``rst_core_n`` and must discard its own partial packets and pending responses, so that the first beat on each channel after reset is a header.
 
-After reset each core runs from address ``0x0000_0000``. Both caches are enabled, and they are invalidated during the first 64 cycles, while the core waits. The register file and the caches' SRAM contents are not initialized, so software must not read a register before writing it. The error counters, thresholds, injection and status registers are cleared.
+After reset each core runs from address ``0x0000_0000``. Both caches are enabled, and they are invalidated during the first 64 cycles, while the core waits. Every writable CSR field resets to zero. The register file and the caches' SRAM contents are not initialized, so software must not read a register before writing it. The error counters, thresholds, injection and status registers are cleared.
 
 Memory link
 -----------
@@ -262,6 +262,8 @@ Each core ``c`` has the registers below, selected by ``register`` with ``core = 
      - 0
      - bit 0 the core has stopped, bit 1 an alarm has been sent since the last write of ``ERROR_COUNT`` or ``ERROR_THRESHOLD``
 
+Bits that the table does not name read as zero and ignore writes.
+
 A change of a cache enable takes effect when that cache has no miss or store in progress. Enabling a cache that was disabled invalidates it, which takes 64 cycles, during which its accesses wait. A disabled cache passes every access to the link as a word access.
 
 Errors and alarms
@@ -274,7 +276,7 @@ A core that finds a history word it cannot correct stops: it fetches and retires
 Error injection
 ~~~~~~~~~~~~~~~
 
-A write of ``INJECT`` arms one fault in core ``c``, and replaces a fault of that core that has not fired yet. Its fields:
+A write of ``INJECT`` arms one fault in core ``c``, and replaces a fault of that core that has not fired yet. A write whose data beat moves at the edge before the firing edge, or later, leaves that fault to fire. Its fields:
 
 .. list-table::
    :header-rows: 1
@@ -332,9 +334,9 @@ A write of ``INJECT`` arms one fault in core ``c``, and replaces a fault of that
 
 The plan lists the protected fields and the triplicated registers with their indices. An index beyond the list, and copy 4 with ``field`` 0, arm nothing that fires. ``mcycle`` is triplicated register 13 of the core (copy 9), and protected field 21 holds a write of it on its way to the counter.
 
-What software sees of an injected fault: the architectural results and the order and contents of link packets are those of the run without it, except for the values read from ``mcycle`` (see Counters). A fault of copy 0 or 1 causes one rollback and one count. A fault of copy 13 causes one rollback and one count when the field is not loaded at the edge after the firing edge (a CSR that is not written, a stalled stage register, a ``core_link`` pointer that does not move), and has no visible effect otherwise. Either way every later value of the field is correct. A fault of copy 2, 3 or 10 alone has no effect. A rollback that follows it while the word is still in that history copy restores the corrected value, and the history copy keeps the inverted bit until it next takes the shadow copy. After a fault of copy 10 the history takes the inverted check bit only if the field was loaded at the firing edge. A history word with two inverted bits, data and check, stops the core when a rollback restores it. A fault of copy 4 to 8 is corrected, or the line refetched, when the word is next read, and counted once. A fault of copy 9 or 14 is voted out and has no visible effect. A fault of copy 11 or 12 has no visible effect, whether or not the field was loaded at the firing edge.
+What software sees of an injected fault: the architectural results and the order and contents of link packets are those of the run without it, except for the values read from ``mcycle`` (see Counters). A fault of copy 0 or 1 causes one rollback and one count. A fault of copy 13 causes one rollback and one count when the field is not loaded at the edge after the firing edge (a CSR that is not written, a stalled stage register, a ``core_link`` pointer that does not move), and has no visible effect otherwise. Which stage registers are loaded during a stall is free, so a fault of copy 13 in a stage register then causes one rollback or none. Either way every later value of the field is correct. A fault of copy 2, 3 or 10 alone has no effect. A rollback that follows it while the word is still in that history copy restores the corrected value, and the history copy keeps the inverted bit until it next takes the shadow copy. After a fault of copy 10 the history takes the inverted check bit only if the field was loaded at the firing edge. A history word with two inverted bits, data and check, stops the core when a rollback restores it. A fault of copy 4 to 8 is corrected, or the line refetched, when the word is next read, and counted once. A fault of copy 9 or 14 is voted out and has no visible effect. A fault of copy 11 or 12 has no visible effect, whether or not the field was loaded at the firing edge.
 
-The cost of a rollback is exactly three cycles: every later request of that core on the link, and every later retirement, comes exactly three cycles later than without the fault, as long as the core was not waiting for a response during the rollback. While it waits, the rollback overlaps the wait and the delay is at most three cycles. A rollback that restarts because the restored state mismatches again costs five cycles. A rollback never repeats, loses or reorders a link packet.
+A rollback costs at most three cycles. Every later request of that core on the link, and every later retirement, comes exactly three cycles later than without the fault, as long as no read of that core is on the link (from its request's last beat to its last response beat) within six edges of the firing edge and the core is not held up by a full request buffer during the rollback. Otherwise the rollback overlaps that wait, and the delay is zero to three cycles. A rollback that restarts because the restored state mismatches again costs five cycles. A rollback never repeats, loses or reorders a link packet.
 
 Cores
 -----
@@ -387,16 +389,16 @@ Each core runs RV32IM in machine mode, with the CSRs below. ``mhartid`` is the c
      - 0xF14
      - core index, read-only
 
-Exceptions are taken precisely. Misaligned loads and stores raise exceptions 4 and 6, and misaligned branch or jump targets exception 0. Interrupts are taken in the order external, software, timer when ``mstatus.MIE`` and the ``mie`` bit are set. A level on an ``irq_*`` pin is seen in ``mip`` two edges after the edge that samples it. A CSR instruction reads ``mip`` in the cycle in which it leaves the execute stage.
+Exceptions are taken precisely. Misaligned loads and stores raise exceptions 4 and 6, and misaligned branch or jump targets exception 0. Interrupts are taken in the order external, software, timer when ``mstatus.MIE`` and the ``mie`` bit are set. A level on an ``irq_*`` pin is seen in ``mip`` two edges after the edge that samples it. An instruction that leaves X at edge S+2 or later sees in ``mip`` a level that the port register sampled at edge S, and an enabled interrupt is taken at the first such instruction that may be interrupted. A CSR instruction reads ``mip`` in the cycle in which it leaves the execute stage.
 
 Counters
 ~~~~~~~~
 
 ``mcycle`` counts every cycle. After a reset it is zero until edge R+1 and rises by one at every later edge, the edges of a rollback included. A CSR instruction reads it in the cycle in which the instruction leaves the execute stage, so an instruction that leaves X at edge E reads E - R - 1 if ``mcycle`` has not been written. A write of ``mcycle`` or ``mcycleh`` by an instruction that leaves X at edge E is read as the written value by an instruction that leaves X one cycle later, and the count goes on from it, the other half counting on. ``cycle`` and ``cycleh`` read the same register.
 
-A rollback repeats the instructions that it undoes, and ``mcycle`` is not restored. A read of ``mcycle`` that is repeated after a rollback therefore returns more than the read that the rollback undid, by the cycles between the two reads, the three of the rollback included (five for a rollback that restarts). Until the next write of ``mcycle``, every later read returns three more for each rollback (five for one that restarts) than in the same run without the fault, as long as the core was not waiting for a response during the rollback, and from zero up to that many when it was. A write that a rollback undoes is repeated at its later edge and sets the same value, so reads after it return what they return in the run without the fault.
+A rollback repeats the instructions that it undoes, and ``mcycle`` is not restored. A read of ``mcycle`` that is repeated after a rollback therefore returns more than the read that the rollback undid, by the cycles between the two reads, the three of the rollback included (five for a rollback that restarts). Until the next write of ``mcycle``, every later read returns three more for each rollback (five for one that restarts) than in the same run without the fault, as long as no read of that core is on the link (from its request's last beat to its last response beat) within six edges of the firing edge and the core is not held up by a full request buffer during the rollback, and from zero up to that many otherwise. A write that a rollback undoes is repeated at its later edge and sets the same value, so reads after it return what they return in the run without the fault.
 
-``minstret`` is restored by a rollback, so it counts each retired instruction once.
+A write of ``minstret`` or ``minstreth`` sets that half, and the other half counts on, the writing instruction included, as for ``mcycle``. ``minstret`` is restored by a rollback, so it counts each retired instruction once.
 
 Memory and caches
 ~~~~~~~~~~~~~~~~~

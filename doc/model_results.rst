@@ -94,7 +94,7 @@ The following rules were not stated in the plan or the interface and were decide
    * - response reservation
      - A core sends a read when no read is outstanding. No count of response entries read but not yet freed is needed, because the request becomes visible to the shared unit only after the history copy of the read pointer has passed every entry read before it.
    * - shared packets
-     - Among the shared unit's own packets, a waiting configuration reply goes first, then alarms in core order, cause 1 before cause 2.
+     - If an alarm and a configuration reply are both waiting, the round-robin order decides. Alarms go out lowest core first and, within one core, cause 2 before cause 1. The link model keeps a fixed order of its own (see What the models leave out).
    * - controller reset
      - At a reset the memory controller clears its outstanding configuration read and discards every read it has accepted and not answered. Writes it has accepted may be performed or dropped, but before any request received after the reset.
    * - error count
@@ -249,7 +249,7 @@ What the models leave out
 
 The models were cut to stay within five minutes a run, and the following is not checked by them.
 
-* Link model. Back-pressure inside a core, the instruction side, word and line reads of the same core in flight together, sub-word strobes, more than one memory word per core, headers with a core index of 2 or more and unknown opcodes, error injection packets, the ``CACHE_ENABLE`` and ``STATUS`` registers, and the cycle timing of reset release (``mem_rsp_ready`` after edge R+2). Configuration traffic is checked only with the short programs, and a second error during a rollback only without resets and stops.
+* Link model. Back-pressure inside a core, the instruction side, word and line reads of the same core in flight together, sub-word strobes, more than one memory word per core, headers with a core index of 2 or more and unknown opcodes, error injection packets, the ``CACHE_ENABLE`` and ``STATUS`` registers, the cycle timing of reset release (``mem_rsp_ready`` after edge R+2), and the order of the shared unit's own packets, which the model sends in a fixed order (a waiting configuration reply first, then alarms in core order, cause 1 before cause 2). Configuration traffic is checked only with the short programs, and a second error during a rollback only without resets and stops.
 * Pipeline model. Branches, jumps, exceptions and interrupts, the multiplier and divider, SEC-DED correction cycles and uncorrectable words, instruction-cache misses and FENCE.I, sub-word accesses, uncached addresses, lines of more than one word, link back-pressure (the request buffer never fills in these programs), errors in history copies, ``mcycle`` and its reads, and more than two errors in a run. Programs are four instructions long, so a store and a load of the same word are at most three instructions apart.
 * Delayed enables and late upsets. Only the two ``core_link`` pointers have modelled delayed enables. The history of every other field is taken at every open shadow edge, which gives the same values as long as its delayed enable is right, because a closed bank's history already holds its main value. An upset of a delayed enable and an upset of a shadow copy after the sample point appear only in the seeded fault runs ``pipeline_fault14`` and ``pipeline_fault15``. In the design, one upset of a delayed enable cannot change the OR of its two copies, and a late shadow upset reaches the history as a correctable word, which the model represents by the right value, so in the design runs such an upset is the same as an error detected at the next edge.
 * Cost check. Once a rollback has overlapped an outstanding line read, every later event of that run is checked only against the bounds of no earlier and no later than the lost cycles.

@@ -187,7 +187,7 @@ From edge j+4 on, every edge does what edge j+1 would have done without the erro
 
 Each SRAM reads at edge j+2 the address that its last-read register held after edge j-1, which is the value restored into that register at the same edge. Its output is then what it was between edges j-1 and j, whether or not the SRAM read at edge j-1. A read that an SRAM makes at edge j+1, from an address computed from the upset state, changes only the output that the restore reads again, so MEN is not stopped by the sample.
 
-A detected error therefore costs exactly three cycles wherever it occurs, and the values of edge j are captured again at edge j+3. The reference scheme costs two cycles because it feeds the history registers straight into the stage logic. Restoring into the main copies costs one cycle more, but it keeps the restore multiplexer off the logic paths and lets every SRAM repeat its read at the same edge.
+A detected error therefore costs three cycles, or zero to three where the rollback overlaps a read of the core on the link or a full request buffer (see the interface specification, Error injection), and the values of edge j are captured again at edge j+3. The reference scheme costs two cycles because it feeds the history registers straight into the stage logic. Restoring into the main copies costs one cycle more, but it keeps the restore multiplexer off the logic paths and lets every SRAM repeat its read at the same edge.
 
 The sample taken at j+2 + 5.2 ns checks the restored state. If it is set, edge j+3 is a freeze edge and the sequence restarts from the same history, which the sample closes at the shadow edge after j+3 and which has not been loaded since shadow edge j. That error costs two more cycles, five in all. An error detected in the values of edge j+3 or later starts a new sequence, which restores the history as it stood after shadow edge j (the value restored at edge j+2), and costs three more cycles. Each freeze sends one error event to the shared unit, which counts it. A history word with a double-bit error cannot be restored. The core then stops, and the shared unit reports it as the Interface document states.
 
@@ -252,7 +252,7 @@ Reset
 
 Three reset registers sample ``rst_core_n`` at every ``clk_core`` edge. A majority vote of their outputs drives the asynchronous reset pins of every ``clk_core`` register through a buffered tree, which is timed by recovery and removal. The vote is a two-level sum of products of the three register outputs, which synthesis keeps as it is written. Its output cannot glitch when one input changes, and at release, when all three inputs rise, it rises once. One upset in one reset register therefore resets nothing, and one upset during reset releases nothing.
 
-Three more reset registers on ``clk_shadow`` each take the value of one ``clk_core`` reset register at the shadow edge 1.2 ns after it was loaded. Their vote, built the same way, drives the reset tree of the shadow copies. The shadow copies are thus released at the shadow edge 1.2 ns after the release edge R, and their first capture, 1.2 ns after edge R+1, pairs with the main copies' first capture at edge R+1. History copies reset to their main copy's reset value with valid check bits, so no error event follows a reset. Each of the six reset registers has an injection point. Both reset trees are held inactive while ``scan_en`` is high.
+Three more reset registers on ``clk_shadow`` each sample ``rst_core_n`` at the shadow edge 1.2 ns after a ``clk_core`` edge, under the shadow multicycle, so they take the value that the ``clk_core`` reset registers took at that edge. Their vote, built the same way, drives the reset tree of the shadow copies. The shadow copies are thus released at the shadow edge 1.2 ns after the release edge R, and their first capture, 1.2 ns after edge R+1, pairs with the main copies' first capture at edge R+1. History copies reset to their main copy's reset value with valid check bits, so no error event follows a reset. Each of the six reset registers has an injection point. Both reset trees are held inactive while ``scan_en`` is high.
 
 A reset of the ``clk_core`` domain alone does the following:
 
@@ -416,9 +416,9 @@ Paths
    * - voted reset to every asynchronous reset pin
      - 8.0 ns, for recovery before the next edge
      - The tree needs 1.7 to 3.1 ns. The ``clk_shadow`` reset tree has its own 8.0 ns from the shadow edge.
-   * - ``clk_core`` reset register to its ``clk_shadow`` copy
-     - 1.2 ns
-     - A single-cycle path between the two clocks, left out of the shadow multicycle. After about 0.39 ns of clock-to-output, 0.16 ns of injection gate, 0.30 ns of setup and 0.24 ns of uncertainty, about 0.1 ns remain before the derate on the two trees. The two copies are placed side by side. This is the tightest path of the block, and sign-off's setup slack at the slow corner decides whether it stays in this form.
+   * - ``rst_core_n`` to the ``clk_shadow`` reset registers
+     - 9.2 ns, under the shadow multicycle
+     - The pin is sampled by both sets of reset registers. As for every shadow copy, hold is held past the shadow edge 1.2 ns after the ``clk_core`` edge by padding.
    * - pass-through stage 1 to stage 2
      - 10.0 ns
      - About 2.6 mm of bus with repeaters on Metal5 and Metal3, after 0.30 ns of uncertainty.

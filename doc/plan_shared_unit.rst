@@ -78,7 +78,7 @@ A triplicated output reaches its pin through the two-level majority gate of its 
 Reset registers
 ~~~~~~~~~~~~~~~
 
-The three ``clk_core`` reset registers sample ``rst_core_n``, and each ``clk_shadow`` reset register samples one of them. An injected fault clears one copy for one cycle. Clearing stands in for inversion, because a fault only fires while ``rst_core_n`` is high, and it keeps a low pin low while the injection logic is still unknown at power-up. A fault aimed at a ``clk_shadow`` copy passes through a plain ``clk_core`` register first, so the copy is cleared at the shadow edge 1.2 ns after the firing edge, which keeps the injection gate on the 1.2 ns path to a single AND gate. The two votes are ORed with ``scan_en``.
+The three ``clk_core`` reset registers and the three ``clk_shadow`` reset registers each sample ``rst_core_n``. An injected fault clears one copy for one cycle. Clearing stands in for inversion, because a fault only fires while ``rst_core_n`` is high, and it keeps a low pin low while the injection logic is still unknown at power-up. A fault aimed at a ``clk_shadow`` copy passes through a plain ``clk_core`` register first and reaches the copy through a single AND gate, under the shadow multicycle like the pin. The two votes are ORed with ``scan_en``.
 
 Arbitration
 ~~~~~~~~~~~
