@@ -341,7 +341,7 @@ A rollback costs at most three cycles. Every later request of that core on the l
 Cores
 -----
 
-Each core runs RV32IM in machine mode, with the CSRs below. ``mhartid`` is the core index. Instructions outside RV32IM, the CSRs below, ``ECALL``, ``EBREAK``, ``MRET``, ``WFI``, ``FENCE`` and ``FENCE.I`` raise an illegal-instruction exception. ``WFI`` and ``FENCE`` execute as no-operations. ``FENCE.I`` invalidates the instruction cache.
+Each core runs RV32IM in machine mode, with the CSRs below. ``mhartid`` is the core index. Instructions outside RV32IM, the CSRs below, ``ECALL``, ``EBREAK``, ``MRET``, ``WFI``, ``FENCE`` and ``FENCE.I`` raise an illegal-instruction exception. ``WFI`` and ``FENCE`` execute as no-operations. ``FENCE.I`` invalidates the instruction cache, so every later fetch of the core sees its earlier stores.
 
 .. list-table::
    :header-rows: 1

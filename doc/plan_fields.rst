@@ -289,7 +289,7 @@ Control and status registers
   ``mcause`` holds 32 bits. A write to a CSR whose address bits 11:10 are both set is an illegal instruction. Writes to ``misa`` and ``mip`` are ignored.
 
 Cache enables
-  The instruction cache applies a change of its enable when its controller is idle. The data cache applies it when its controller is idle, the pending register is empty and no access is in W. During the 64-cycle invalidation after an enable or a reset, accesses wait for the sweep to end and then miss.
+  The instruction cache applies a change of its enable when its controller is idle. The data cache applies it when its controller is idle, the pending register is empty and no access is in W. During the 64-cycle invalidation after an enable or a reset, accesses wait for the sweep to end and then miss. The instruction macros are not read at the edge at which a sweep starts, and when an enable starts it, the words in F and D are dropped and fetched again after the sweep.
 
 Link buffers
   The request side has four packet slots, each written in one cycle with the whole packet and eight check bits, and the response side four 64-bit entries with the shared unit's fourteen check bits. A core has one read outstanding and reserves the response entries of that read when it sends it.

@@ -34,7 +34,7 @@ Each run is one ``+test=NAME`` entry of the bench. The pass-through is driven wi
      - Random arithmetic, multiply, divide and load sequences whose sources were written 1 to 5 instructions before, with division by zero and overflow. Every load and store size at every offset, cached and uncached, and loads used 1 to 3 instructions later. All branches and jumps, every CSR, ``ECALL``, ``EBREAK``, illegal instructions and CSR accesses, misaligned loads, stores and jump targets, and ``MRET``. A store and a branch that is not taken with the rd field of each register in turn, after which every register is read. ``minstret`` read after instructions whose immediates equal the counter addresses, then written, set, cleared and carried into ``minstreth``, where a write replaces the count of its own instruction.
      - the cores in the interface specification, review findings 1 and 13
    * - ``caches``
-     - Replacement in a set, a store and then a load of one word (also sub-word stores) with 0 to 3 instructions between, the same after a store that misses, the refill of a set that the next store has read, execution from uncached memory, ``FENCE.I`` after a store into code, disable, store, enable and load of the data cache, and disabling and enabling the instruction cache.
+     - Replacement in a set, a store and then a load of one word (also sub-word stores) with 0 to 3 instructions between, the same after a store that misses, the refill of a set that the next store has read, execution from uncached memory, ``FENCE.I`` after a store into code, a store that rewrites the instruction directly after ``FENCE.I`` in the same cached line, disable, store, enable and load of the data cache, disabling and enabling the instruction cache, and an enable of the instruction cache while the instructions after the enable's wait come from a valid line whose word was rewritten while the cache was disabled.
      - memory and caches in the interface specification, review findings 1, 2 and 14
    * - ``interrupts``
      - The three interrupts of each core raised together (taken external, software, timer), masking by ``mie``, pending with ``mstatus.MIE`` clear and taken once it is set, each source alone, ``mip`` against the pins, and a bound of 150 cycles from a pin to its handler.
