@@ -24,7 +24,7 @@ Each net's extracted total capacitance, couplings included, and the sum of its r
 Stage margins
 -------------
 
-``make stage-slack`` times the database of each stage at the slow and the fast corner, with both corners' libraries, the functional constraints and the table's values for each corner. Placement is timed with ideal clocks, later stages with the built tree. Placement, the clock tree and global routing take wires from Steiner trees of the placement. The global-route stage's own global routes are priced as well and printed, but not judged, because the place and route tool prices a net that stays within one or two of its 7.2 um gcells at gcell size. The routed design before the ECO is timed with its extracted parasitics at the sign-off's corners, and each stage's worst slack is compared with it. Setup is judged at the slow corner, where it is signed off, and hold at both corners.
+``make stage-slack`` times the database of each stage at the slow and the fast corner, with both corners' libraries, the functional constraints and the table's values for each corner. Placement is timed with ideal clocks, later stages with the built tree. Placement and the clock tree take wires from Steiner trees of the placement, and the global-route stage from its global routes. The routed design before the ECO is timed with its extracted parasitics at the sign-off's corners, and each stage's worst slack is compared with it. Setup is judged at the slow corner, where it is signed off, and hold at both corners.
 
 .. list-table::
    :header-rows: 1
@@ -53,6 +53,8 @@ Stage margins
 Setup slack at the slow corner moves by up to 0.03 ns for each percent of wire capacitance (flow_run8, with its extracted capacitance scaled by 0.9 and 1.1; flow_run15's routed design moved by 0.006 ns). The table may be 5% off, which is what the correlation allows, and a Steiner tree, the shortest connection of a net's pins, is taken to miss 10% of the routed length. An estimate may therefore miss 15% of the wire capacitance, which is 0.45 ns of setup slack at the clock tree and global-route stages. Placement adds the tree, which it leaves out altogether. A path can see up to 0.4 ns of skew, and the 5% early and late derates apply to the whole of each register's insertion delay, since the trees of ``clk_core`` and ``clk_shadow`` share nothing inside the block. Behind the clock gates that delay reaches 2.5 ns on the routed tree at the sign-off's slow corner in flow_run15 (1.8 ns in flow_run8), so the derates take another 0.25 ns. That gives 1.10 ns. Hold is not predicted at placement, because hold repair follows the tree.
 
 Hold has two parts. The data wires' 15% moves hold slack by 0.05 ns at the slow corner and 0.07 ns at the fast one, from flow_run15's routed design, whose hold slack moved by 0.0035 and 0.0044 ns for each percent of capacitance between the nominal and the corners' parasitics. The estimated tree sets each register's and macro's clock arrival apart from the routed tree's. Over all 16,696 clock pins of flow_run15, the clock tree database put them between 0.029 ns earlier and 0.172 ns later than routed at the slow corner and between 0.053 ns earlier and 0.032 ns later at the fast one, mostly because the Steiner trees of the long trunk nets carry up to two fifths more capacitance than their routes. A hold path's skew can be off by that whole range, 0.20 ns at the slow corner and 0.085 ns at the fast one. The margins are the sums, rounded up. The fast corner's margin exceeds the flow's hold repair margin of 0.1 ns, so a stage that meets hold by that margin can still miss it once routed.
+
+The global-route margin carries the same 15% of wire capacitance, but the place and route tool's pricing of global routes misses by more. It joins each pin to its 7.2 um gcell's route node by a wire of its own (on flow_run55, a two-pin net within one gcell got two such wires of 0.59 and 0.93 fF at the slow corner, against 0.37 fF routed). On flow_run55's global-route database the global routes carried 1.63, 1.52 and 1.31 times the routed capacitance on nets that stay within one, two and three gcells, and 1.09 to 1.17 times on longer nets, against 0.93 to 0.98 times for the Steiner trees. The global-route prediction is therefore pessimistic by more than its margin, and it is listed as missed rather than given a margin derived from the miss.
 
 The margins cover the estimates only. Repair after a stage changes the netlist, and hold padding can land on setup paths, so a stage's slack is a prediction of the routed design only as far as the later repair leaves its worst paths alone.
 

@@ -125,27 +125,19 @@ read_sdc $::env(SDC_FILE)
 if { $clocked } {
   set_propagated_clock [all_clocks]
 }
-# The global-route stage is timed on Steiner trees at the table's values, as
-# placement and the tree are. The place and route tool prices a net that
-# stays within one or two of its 7.2 um gcells at gcell size, so in
-# flow_run15 the global routes carried 1.20 times the routed capacitance (2.5
-# times on nets under 2 fF), against 0.97 to 1.01 times for the Steiner
-# trees. Their slack is printed for the record only.
+# The global-route stage is timed on its global routes, the others on
+# Steiner trees, all at the table's values.
 if { !$extracted } {
   source $::env(RC_TABLE)
   if { $number == 5 } {
     if { [catch { estimate_parasitics -global_routing } message] } {
       stop "$stage has no global routes to estimate from: $message"
     }
-    foreach corner { slow fast } {
-      foreach { check side } { setup max hold min } {
-        puts [format "stage_slack: %s priced on its global routes, not judged: %s %s WNS %.3f ns TNS %.2f ns" $stage $corner \
-          $check [worst_slack -$side -corner $corner] [total_negative_slack -$side -corner $corner]]
-      }
-    }
+    set parasitics "global routes"
+  } else {
+    estimate_parasitics -placement
+    set parasitics "placement"
   }
-  estimate_parasitics -placement
-  set parasitics "placement"
 } else {
   set parasitics "extraction ($::env(SLOW_SPEF), $::env(FAST_SPEF))"
 }
