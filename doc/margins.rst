@@ -155,6 +155,67 @@ Over all nets extraction gave 0.991 times the table's capacitance and 1.004 time
 
 Every prediction lies within its margin, and after the tree within 0.03 ns, well inside the margins derived from flow_run15. The margins are kept until more runs of this kind show their spread.
 
+Correlation record: flow_run56
+------------------------------
+
+Read by the own checks inside flow_run56's whole sign-off run (``make signoff`` at commit 41a449b). flow_run56 is laid out from synthesis with the same settings as flow_run55, after an RTL change in the instruction cache. The global-route stage is judged on its global routes. The layer RC table's occupancy is still the one measured on flow_run28's routed wires.
+
+The RC correlation read 171,606 routed signal nets with 8,855 mm of wire. Every judged layer lies within 4.9% at both corners: Metal2 R 1.019 C 0.982, Metal3 R 1.011 C 1.049, Metal4 R 0.998 C 1.006, Metal5 R 1.002 C 1.030 (extracted over the table). Over all nets extraction gave 1.020 times the table's capacitance and 1.003 times its resistance. Metal3 lies 0.1 point inside the limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Check
+     - Predicted (ns)
+     - Extracted (ns)
+     - Difference (ns)
+     - Margin (ns)
+   * - placement
+     - slow setup
+     - +0.016
+     - -0.204
+     - +0.220
+     - 1.10
+   * - clock tree
+     - slow setup
+     - -0.199
+     - -0.204
+     - +0.005
+     - 0.45
+   * - clock tree
+     - slow hold
+     - +0.194
+     - +0.160
+     - +0.034
+     - 0.26
+   * - clock tree
+     - fast hold
+     - -0.084
+     - -0.073
+     - -0.011
+     - 0.16
+   * - global route
+     - slow setup
+     - -0.974
+     - -0.204
+     - -0.770
+     - 0.45
+   * - global route
+     - slow hold
+     - +0.270
+     - +0.160
+     - +0.110
+     - 0.26
+   * - global route
+     - fast hold
+     - -0.047
+     - -0.073
+     - +0.026
+     - 0.16
+
+The global-route stage's setup misses its margin by 0.32 ns, and signoff/pending lists it. The other six predictions lie within their margins.
+
 Correlation record: flow_run55
 ------------------------------
 
@@ -214,7 +275,7 @@ The RC correlation read 168,444 routed signal nets with 8,915 mm of wire. Every 
      - +0.026
      - 0.16
 
-Every prediction lies within its margin. Setup after the tree is now predicted 0.088 ns better than extraction gives, against 0.20 ns in flow_run46 and flow_run50, since the tree stage now leaves fewer paths near zero estimated slack; the paths behind the difference were not read further. The margins stay as derived.
+Its global-route rows are Steiner estimates, as the stage was then timed. Priced on its global routes, the same database read -0.971 ns slow setup, +0.279 ns slow hold and +0.032 ns fast hold (``make stage-slack`` on flow_run55 rebuilt at 78b6aa5), 0.775 ns off in setup. Every prediction in the table lies within its margin. Setup after the tree is predicted 0.088 ns better than extraction gives, against 0.20 ns in flow_run46 and flow_run50, since the tree stage now leaves fewer paths near zero estimated slack; the paths behind the difference were not read further. The margins stay as derived.
 
 Correlation record: flow_run46
 ------------------------------
