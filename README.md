@@ -73,7 +73,7 @@ The project needs OpenROAD-flow-scripts with the `ihp-sg13g2` platform in `$FLOW
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command that CI runs: bench, coverage and mutants beside the flow at full size through routing and the ECO; then the flow gate, the early sign-off and every own check side by side, each first on its bad input (`.ci/run` from a fresh clone of commit c9db6b7 with an empty build and home: 18 min 21 s on 8 threads of this machine, the flow's own timing after the ECO -0.225 ns setup and -0.032 ns hold, as flow_run55) |
+| `make ci` | the test command that CI runs: bench, coverage and mutants beside the flow at full size through routing and the ECO; then the flow gate, the early sign-off and every own check side by side, each first on its bad input (`.ci/run` from a fresh clone of commit a221c51 with an empty build and home: 38 min 19 s on 8 threads of this machine, largest process 3.0 GB; its flow rebuilt flow_run56 with the same ECO figures and design area) |
 | `make bench` | the testbench on the RTL, as the sign-off command runs it |
 | `make eco` | synthesis, floorplan, placement, clock tree, routing and the ECO stage |
 | `make handoff` | the routed database, GDS, LEF, DEF, Liberty and SPEF at each corner, netlist, SDC of both modes and the technology set-up into `build/handoff/`, each read back in a fresh session |
