@@ -264,7 +264,7 @@ Each core ``c`` has the registers below, selected by ``register`` with ``core = 
 
 Bits that the table does not name read as zero and ignore writes.
 
-A change of a cache enable takes effect when that cache has no miss or store in progress. Enabling a cache that was disabled invalidates it, which takes 64 cycles, during which its accesses wait. A disabled cache passes every access to the link as a word access.
+A change of a cache enable takes effect when that cache has no miss or store in progress. Enabling a cache that was disabled invalidates it, which takes 64 cycles, during which its accesses wait. The instructions that stand in fetch and decode when an enable of the instruction cache takes effect are fetched again after the invalidation, so an instruction already read is read a second time. A disabled cache passes every access to the link as a word access.
 
 Errors and alarms
 ~~~~~~~~~~~~~~~~~

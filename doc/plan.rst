@@ -1,7 +1,7 @@
 Monywa-CPU cluster
 ==================
 
-Monywa-CPU is the processor subsystem of a radiation-tolerant satellite controller, built on IHP SG13G2. The block ``monywa_cluster`` contains two RV32IM cores, each with a 4 KB instruction cache and a 4 KB write-through data cache, a shared unit that connects both cores to the memory controller over one 64-bit link, and the 144-bit pass-through path of the packet I/O block. The cores run at 125 MHz on ``clk_core`` (8.0 ns). Every register between pipeline stages, and every other piece of core state that the pipeline reads, is compared with a shadow copy taken 1.2 ns later on ``clk_shadow``. A mismatch freezes the core for one cycle, restores every stage from a one-deep history under SEC-DED and executes the lost cycle again. A detected error costs exactly three cycles.
+Monywa-CPU is the processor subsystem of a radiation-tolerant satellite controller, built on IHP SG13G2. The block ``monywa_cluster`` contains two RV32IM cores, each with a 4 KB instruction cache and a 4 KB write-through data cache, a shared unit that connects both cores to the memory controller over one 64-bit link, and the 144-bit pass-through path of the packet I/O block. The cores run at 125 MHz on ``clk_core`` (8.0 ns). Every register between pipeline stages, and every other piece of core state that the pipeline reads, is compared with a shadow copy taken 1.2 ns later on ``clk_shadow``. A mismatch freezes the core for one cycle, restores every stage from a one-deep history under SEC-DED and executes the lost cycle again. A detected error costs at most three cycles.
 
 The detection and replay scheme follows "Organic Computing at the System on Chip Level" (Bouajila et al.), sections III and IV. What is seen at the ports is specified in the Interface document. Pin sides, port budgets and the rules that the chip must follow are in the Integration notes. The faults found in this plan, with their fixes, are listed in the Design review.
 
