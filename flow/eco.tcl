@@ -27,12 +27,12 @@ set hold_only [cell_list $platform/cells/hold_only.txt]
 set_dont_use [concat [cell_list $platform/cells/dont_use.txt] $hold_only]
 
 # parasitics
-# Sign-off's own extraction is read where a sign-off run has left it, since
-# the repair then aims at the figures that sign-off judges. Otherwise the
-# routed wires are extracted with the kit's rules at nominal, and each
-# corner reads that file with its capacitance scaled as the sign-off scales
-# its own. Extracted wires reach the timer only through a parasitics file,
-# so they are written and read back.
+# The last pass reads the sign-off's own extraction of the routed design, so
+# that its repair aims at the figures that the sign-off judges. The others
+# extract the routed wires with the kit's rules at nominal, and each corner
+# reads that file with its capacitance scaled as the sign-off scales its
+# own. Extracted wires reach the timer only through a parasitics file, so
+# they are written and read back.
 define_process_corner -ext_model_index 0 X
 set slow_spef $::env(ECO_SPEF)
 set fast_spef [string map { slow_1p08V_125C fast_1p32V_m40C } $slow_spef]
@@ -106,8 +106,60 @@ set row_base [tcl::mathfunc::min {*}[dict keys $row_orient]]
 set row_height [expr { round(3.78 * $micron) }]
 set site_width [expr { round(0.48 * $micron) }]
 
+proc add_room { x0 x1 y } {
+  set runs {}
+  if { [dict exists $::free_runs $y] } {
+    set runs [dict get $::free_runs $y]
+  }
+  lappend runs [list $x0 $x1]
+  set merged {}
+  foreach run [lsort -integer -index 0 $runs] {
+    if { [llength $merged] && [lindex $merged end 1] >= [lindex $run 0] } {
+      lset merged end 1 [expr { max([lindex $merged end 1], [lindex $run 1]) }]
+    } else {
+      lappend merged $run
+    }
+  }
+  dict set ::free_runs $y $merged
+}
+
+proc cut_room { x0 x1 y } {
+  if { ![dict exists $::free_runs $y] } {
+    return
+  }
+  set runs {}
+  foreach run [dict get $::free_runs $y] {
+    lassign $run r0 r1
+    if { $r1 <= $x0 || $r0 >= $x1 } {
+      lappend runs $run
+      continue
+    }
+    if { $r0 < $x0 } {
+      lappend runs [list $r0 $x0]
+    }
+    if { $r1 > $x1 } {
+      lappend runs [list $x1 $r1]
+    }
+  }
+  dict set ::free_runs $y $runs
+}
+
+proc take_out { inst } {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach term [$output getITerms] {
+    if { [$term getInst] ne $inst } {
+      $term disconnect
+      $term connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
 remove_fillers
 global_route -start_incremental
+set signoff_parasitics [expr { $source eq "sign-off parasitics" }]
 source $::env(PROJECT_DIR)/flow/sample_skew.tcl
 lappend report "$sample_raised error samples clocked higher up the clk_shadow tree, $sample_delays clock buffers put in front of error samples"
 # A fanout over the limit is mended here by a buffer of drive 4 at the
@@ -225,8 +277,31 @@ source $::env(PROJECT_DIR)/flow/setup_swap.tcl
 lappend report "$shortened delay cells made shorter in place for setup, $removed of them taken out"
 source $::env(PROJECT_DIR)/flow/setup_resize.tcl
 lappend report "$resized_up buffers and inverters on missing setup paths sized up in place"
+# Gates are sized up for setup, and cells made slower for hold, only on the
+# sign-off's parasitics: each change is judged by a few picoseconds at one
+# end, and the ECO's own extraction read core 0's divider check bit 13 at
+# -0.34 ns where the sign-off read -0.23 ns (flow_run56).
+set upsized 0
+if { $signoff_parasitics } {
+  source $::env(PROJECT_DIR)/flow/setup_upsize.tcl
+}
+lappend report "$upsized gates on missing setup paths sized up in place"
 source $::env(PROJECT_DIR)/flow/hold_swap.tcl
 lappend report "$swapped delay cells made longer in place for hold, $widened of them one site wider"
+set slower_cells 0
+if { $signoff_parasitics } {
+  source $::env(PROJECT_DIR)/flow/hold_slower.tcl
+}
+lappend report "$slower_cells cells on missing hold paths made slower in place"
+# The pins that still miss hold take their delay cell first, so that it
+# is placed before the cells that pad other pins to the margin: on
+# flow_run56's design a branch cell planned for core 1's check bit 27 found
+# no room and was taken out after the pins had been read.
+set pin_delays 0
+if { $signoff_parasitics && [worst_slack -min] < 0.0 } {
+  source $::env(PROJECT_DIR)/flow/hold_pin_delay.tcl
+}
+lappend report "$pin_delays delay cells in front of pins that still miss hold"
 if { [worst_slack -min] < $::env(HOLD_SLACK_MARGIN) } {
   set ::shadow_hold_rounds 2
   set ::shadow_branch_rounds 8
@@ -290,57 +365,6 @@ proc take_room { x y width limit } {
   set runs [dict get $::free_runs $row_y]
   dict set ::free_runs $row_y [lreplace $runs $index $index {*}$pieces]
   return [list $place $row_y]
-}
-
-proc add_room { x0 x1 y } {
-  set runs {}
-  if { [dict exists $::free_runs $y] } {
-    set runs [dict get $::free_runs $y]
-  }
-  lappend runs [list $x0 $x1]
-  set merged {}
-  foreach run [lsort -integer -index 0 $runs] {
-    if { [llength $merged] && [lindex $merged end 1] >= [lindex $run 0] } {
-      lset merged end 1 [expr { max([lindex $merged end 1], [lindex $run 1]) }]
-    } else {
-      lappend merged $run
-    }
-  }
-  dict set ::free_runs $y $merged
-}
-
-proc cut_room { x0 x1 y } {
-  if { ![dict exists $::free_runs $y] } {
-    return
-  }
-  set runs {}
-  foreach run [dict get $::free_runs $y] {
-    lassign $run r0 r1
-    if { $r1 <= $x0 || $r0 >= $x1 } {
-      lappend runs $run
-      continue
-    }
-    if { $r0 < $x0 } {
-      lappend runs [list $r0 $x0]
-    }
-    if { $r1 > $x1 } {
-      lappend runs [list $x1 $r1]
-    }
-  }
-  dict set ::free_runs $y $runs
-}
-
-proc take_out { inst } {
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm X] getNet]
-  foreach term [$output getITerms] {
-    if { [$term getInst] ne $inst } {
-      $term disconnect
-      $term connect $input
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
 }
 
 set limit [expr { round(40.0 * $micron) }]

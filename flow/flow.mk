@@ -51,11 +51,15 @@ route_inputs = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(PROJECT_DIR
 route_config = design libraries margins routing
 final_inputs = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
 final_config = design libraries routing
-eco_inputs = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_SDC) $(PROJECT_DIR)/flow/eco.tcl \
+eco_scripts = $(FLOW_SDC) $(PROJECT_DIR)/flow/eco.tcl \
   $(PROJECT_DIR)/flow/sample_skew.tcl $(PROJECT_DIR)/flow/delay_move.tcl $(PROJECT_DIR)/flow/setup_swap.tcl $(PROJECT_DIR)/flow/setup_resize.tcl $(PROJECT_DIR)/flow/hold_swap.tcl \
-  $(PROJECT_DIR)/flow/shadow_hold.tcl $(PROJECT_DIR)/flow/slide_room.tcl $(PROJECT_DIR)/scripts/parasitic_corners.tcl \
-  $(wildcard $(FLOW_ECO_SPEF))
+  $(PROJECT_DIR)/flow/setup_upsize.tcl $(PROJECT_DIR)/flow/hold_slower.tcl $(PROJECT_DIR)/flow/hold_pin_delay.tcl \
+  $(PROJECT_DIR)/flow/shadow_hold.tcl $(PROJECT_DIR)/flow/slide_room.tcl $(PROJECT_DIR)/scripts/parasitic_corners.tcl
+eco_inputs = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(eco_scripts)
 eco_config = design libraries margins routing eco
+eco_parasitics_inputs = $(FLOW_WORK)/results/ihp-sg13g2/monywa_cluster/eco_pass2/6_final.def $(PROJECT_DIR)/signoff/monywa_cluster.toml
+eco_last_inputs = $(FLOW_STAMPS)/eco_parasitics.sum $(FLOW_WORK)/results/ihp-sg13g2/monywa_cluster/eco_pass2/6_final.def $(eco_scripts)
+eco_last_config = $(eco_config)
 
 # The sums are written under a name of the shell's own, so that checks that
 # run side by side and each look at the stamps do not write one file.
@@ -151,34 +155,57 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 # The last setup, hold and slew misses are repaired on the routed database,
 # and the result is routed again and written as the final design of its own
 # variant. It runs after every routing, also when there is nothing to
-# repair. The routed design is extracted with the kit's rules, unless
-# FLOW_ECO_SPEF names the slow corner's parasitics of a sign-off run on that
-# same routed design (the fast corner's file beside it is read too).
+# repair.
 FLOW_ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/monywa_cluster/eco
-FLOW_ECO_SPEF ?=
+FLOW_ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/monywa_cluster/eco
+FLOW_ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/monywa_cluster/eco
 config_value = $(shell sed -n 's/^export $(1) = //p' $(PROJECT_DIR)/flow/config.mk)
 TIME_STAGE = time -f 'Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB.'
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
 
 $(FLOW_STAMPS)/eco.sum: $(FLOW_RESULTS)/6_final.odb
 
-# The ECO runs twice. Its repairs are judged on the parasitics that it read
-# before them, and the nets that it changes keep their old wires until it
-# routes them again, so the second pass reads the first pass's routed result
-# extracted afresh and mends what the first left (flow_run38: hold -0.139 ns
-# after one pass, -0.104 ns after the second, at a counter's check bit whose
-# delay cell the first pass had taken out for setup on its estimate).
+# The ECO runs three times. Its repairs are judged on the parasitics that it
+# read before them, and the nets that it changes keep their old wires until
+# it routes them again, so the second pass reads the first pass's routed
+# result extracted afresh and mends what the first left (flow_run38: hold
+# -0.139 ns after one pass, -0.104 ns after the second, at a counter's check
+# bit whose delay cell the first pass had taken out for setup on its
+# estimate). The first two passes extract the routed design with the kit's
+# rules. The third reads the sign-off's own parasitics of the second pass's
+# result, which the sign-off command extracts from that design's DEF, so
+# that its last moves aim at the figures that the sign-off judges: on
+# flow_run56 the ECO's own extraction read setup at -0.34 ns where the
+# sign-off read -0.23 ns.
 eco_pass = PLATFORM_DIR=$(FLOW_PLATFORM) MACROS='$(FLOW_MACROS)' PROJECT_SDC=$(FLOW_SDC) \
-  ROUTED_DB=$(1) ECO_DB=$(2) ECO_SPEF=$(4) ECO_REPORT=$(3) \
-  REPORTS_DIR=$(FLOW_WORK)/reports/ihp-sg13g2/monywa_cluster/eco \
+  ROUTED_DB=$(1) ECO_DB=$(2) ECO_SPEF=$(4) ECO_REPORT=$(3) REPORTS_DIR=$(FLOW_ECO_REPORTS) \
   $(foreach name,SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN ECO_HOLD_MARGIN FILL_CELLS,$(name)='$(call config_value,$(name))') \
   $(TIME_STAGE) $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_THREADS) $(PROJECT_DIR)/flow/eco.tcl \
-  > $(FLOW_WORK)/logs/ihp-sg13g2/monywa_cluster/eco/$(3).log 2>&1 || { tail -30 $(FLOW_WORK)/logs/ihp-sg13g2/monywa_cluster/eco/$(3).log; exit 1; }
+  > $(FLOW_ECO_LOGS)/$(3).log 2>&1 || { tail -30 $(FLOW_ECO_LOGS)/$(3).log; exit 1; }
 
-$(FLOW_ECO_RESULTS)/6_1_fill.odb: $(FLOW_STAMPS)/eco.sum $(FLOW_RESULTS)/6_final.gds
-	mkdir -p $(FLOW_ECO_RESULTS) $(FLOW_WORK)/logs/ihp-sg13g2/monywa_cluster/eco $(FLOW_WORK)/reports/ihp-sg13g2/monywa_cluster/eco
-	$(call eco_pass,$(FLOW_RESULTS)/6_final.odb,$(FLOW_ECO_RESULTS)/6_0_pass1.odb,6_0_eco_pass1,$(FLOW_ECO_SPEF))
-	$(call eco_pass,$(FLOW_ECO_RESULTS)/6_0_pass1.odb,$@,6_0_eco,)
+# The second pass's result is also written as DEF, under the name that the
+# sign-off's configuration reads from the folder given as its layout. The
+# sign-off's extraction runs again only when that DEF's content changes,
+# and the third pass when the DEF, the extraction or the scripts change.
+FLOW_ECO_PASS2 = $(FLOW_WORK)/results/ihp-sg13g2/monywa_cluster/eco_pass2
+$(FLOW_ECO_PASS2)/6_final.def: $(FLOW_STAMPS)/eco.sum $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(FLOW_ECO_RESULTS) $(FLOW_ECO_LOGS) $(FLOW_ECO_REPORTS) $(@D)
+	$(call eco_pass,$(FLOW_RESULTS)/6_final.odb,$(FLOW_ECO_RESULTS)/6_0_pass1.odb,6_0_eco_pass1,)
+	$(call eco_pass,$(FLOW_ECO_RESULTS)/6_0_pass1.odb,$(FLOW_ECO_RESULTS)/6_0_pass2.odb,6_0_eco_pass2,)
+	ODB_FILE=$(FLOW_ECO_RESULTS)/6_0_pass2.odb DEF_FILE=$@ $(OPENROAD_EXE) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl > $(FLOW_ECO_LOGS)/6_0_pass2_def.log 2>&1
+
+$(FLOW_STAMPS)/eco_parasitics.sum: $(FLOW_ECO_PASS2)/6_final.def
+
+FLOW_ECO_SPEF = $(FLOW_WORK)/signoff.parasitics/parasitics/slow_1p08V_125C.spef
+$(FLOW_ECO_SPEF): $(FLOW_STAMPS)/eco_parasitics.sum
+	cd $(PROJECT_DIR) && signoff run signoff/monywa_cluster.toml --only parasitics -D layout=$(FLOW_ECO_PASS2) \
+	  --out $(FLOW_WORK)/signoff.parasitics > $(FLOW_ECO_LOGS)/6_0_parasitics.log 2>&1 || { tail -20 $(FLOW_ECO_LOGS)/6_0_parasitics.log; exit 1; }
+	test -s $@
+
+$(FLOW_STAMPS)/eco_last.sum: $(FLOW_ECO_SPEF)
+
+$(FLOW_ECO_RESULTS)/6_1_fill.odb: $(FLOW_STAMPS)/eco_last.sum
+	$(call eco_pass,$(FLOW_ECO_RESULTS)/6_0_pass2.odb,$@,6_0_eco,$(FLOW_ECO_SPEF))
 	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_ECO_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_ECO_RESULTS)/5_route.sdc
 

@@ -80,22 +80,35 @@ dict for { core cells } $samples {
   set best_pin ""
   set best_worst [expr { min($detection, $writes) }]
   set driver $leaf
+  set chain {}
+  set best_chain {}
+  set sole [expr { [llength [get_pins -of_objects [get_nets -of_objects $leaf] -filter "direction == input"]] == [llength $inverters] }]
   for { set level 1 } { $level <= 4 } { incr level } {
     set inputs [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
     if { [llength $inputs] != 1 } {
       break
     }
+    lappend chain [get_cells -of_objects $driver]
     set driver [clock_driver $inputs]
     if { $driver eq "" } {
       break
     }
     set advance [expr { $leaf_arrival - [get_property $driver arrival_max_rise] }]
     set loads [llength [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]]
+    # On the sign-off's parasitics, clock buffers that drive nothing but
+    # the sample inverters are taken out as the inverters go up, so their
+    # place in the fanout is free again (flow_run56: core 0's inverters
+    # alone hung on a leaf buffer below a net of six loads).
+    set freed [expr { $::signoff_parasitics && $sole ? 1 : 0 }]
     set worst [expr { min($detection - $advance, $writes + $advance) }]
-    if { $loads + [llength $inverters] <= 8 && $worst > $best_worst + 0.02 } {
+    if { $loads - $freed + [llength $inverters] <= 8 && $worst > $best_worst + 0.02 } {
       set best_level $level
       set best_pin $driver
       set best_worst $worst
+      set best_chain [expr { $freed ? $chain : {} }]
+    }
+    if { [llength [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]] != 1 } {
+      set sole 0
     }
   }
   set line [format "sample skew: %s detection %.3f ns, writes %.3f ns" $core $detection $writes]
@@ -149,6 +162,20 @@ dict for { core cells } $samples {
     $term connect $new_db_net
   }
   lappend ::skew_nets [$old_db_net getName] [$new_db_net getName]
+  foreach buffer $best_chain {
+    set inst [sta::sta_to_db_inst $buffer]
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        lappend ::skew_nets [$net getName]
+      }
+    }
+    set output [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    if { $output ne "NULL" && [llength [$output getITerms]] == 0 } {
+      odb::dbNet_destroy $output
+    }
+  }
   incr sample_raised
-  puts [format "%s; inverters moved %d buffers up to %s, expected worst %.3f ns" $line $best_level [get_full_name $best_pin] $best_worst]
+  puts [format "%s; inverters moved %d buffers up to %s, %d clock buffers left without loads taken out, expected worst %.3f ns" $line $best_level [get_full_name $best_pin] [llength $best_chain] $best_worst]
 }
