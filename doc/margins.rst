@@ -155,6 +155,13 @@ Over all nets extraction gave 0.991 times the table's capacitance and 1.004 time
 
 Every prediction lies within its margin, and after the tree within 0.03 ns, well inside the margins derived from flow_run15. The margins are kept until more runs of this kind show their spread.
 
+Correlation record: flow_run57
+------------------------------
+
+Read by the own checks inside flow_run57's whole sign-off run (``make signoff`` at commit 3b779b3). flow_run57 is flow_run56's layout with a third ECO pass on the sign-off's parasitics, so every stage up to routing is flow_run56's, and the stage predictions and their extracted figures are those of flow_run56's record below, to the last digit: 6 of 7 within their margins, the global-route stage's setup 0.770 ns off against 0.45 ns.
+
+The RC correlation read the routed design after the ECO: 171,617 signal nets with 8,856 mm of wire. Every judged layer lies within the 5% limit at both corners: Metal2 R 1.019 C 0.982, Metal3 R 1.011 C 1.050, Metal4 R 0.998 C 1.006, Metal5 R 1.002 C 1.030 (extracted over the table). Over all nets extraction gave 1.020 times the table's capacitance and 1.003 times its resistance. Metal3's capacitance, 1.0496 times the table's, lies 0.04 point inside the limit (0.1 point on flow_run56); the table's neighbour occupancy is still the one measured on flow_run28's routed wires.
+
 Correlation record: flow_run56
 ------------------------------
 

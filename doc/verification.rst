@@ -80,7 +80,7 @@ The sign-off run of the lock, design, bench and mutant checks on the bench at co
 
 Mutant 6, the error sample stuck at 1 in the instruction cache's way-0 data bit mask of core 0, survived flow_run25's whole sign-off (25 of 30, 83.3%) and a repeat of the mutant check alone on the bench at commit ec63455 (26 of 30, where mutant 0 was set aside). No run then rolled back during an instruction refill. ``refill_upsets`` now fails on it at edge 5 of the refill of way 0. The word that the restore edge wrote over the first word of the line has the check bits of that first word, so the refetch finds it uncorrectable, drops the line and reads it again. The run sees one ``READ_LINE`` more than without the fault and an ``ERROR_COUNT`` of 2 instead of 1. At edges 6, 7 and 9 the first instruction of the line executes as another one, and the model sees a wrong stored value instead. Run one edge at a time from edge -2 to edge 22, edges 5 to 9 of the way-0 refill fail on the mutant, and every other edge and every edge of the way-1 refill pass. In flow_run28's whole sign-off (``make signoff`` at commit 4e5458e) the mutant check caught it and passed with 27 of 30 (90.0%) and 18 of 20 in control; the survivors there were 2, 18 and 32, and 106 and 109 in control, with mutant 0 set aside by the command's rule. The whole sign-off runs of flow_run46, flow_run49 and flow_run50 gave the same figures and the same survivors.
 
-In flow_run56's whole sign-off the mutant check caught 26 of 30 (86.7%) and 18 of 20 in control logic. The survivors are mutants 0, 2, 18 and 19 over all modules and 106 and 109 in control logic. Each is one of the faults listed at the end of the next section, which no test at the ports reaches. Mutants 0 and 19 send an injected fault to a copy of another triplicated register than the one addressed, which the vote hides. That follows from the RTL and was not simulated.
+In flow_run57's whole sign-off, as in flow_run56's on the same RTL, the mutant check caught 26 of 30 (86.7%) and 18 of 20 in control logic. The survivors are mutants 0, 2, 18 and 19 over all modules and 106 and 109 in control logic. Each is one of the faults listed at the end of the next section, which no test at the ports reaches. Mutants 0 and 19 send an injected fault to a copy of another triplicated register than the one addressed, which the vote hides. That follows from the RTL and was not simulated.
 
 What is not checked
 -------------------

@@ -574,6 +574,14 @@ Each run of the flow at full size is listed here, with a record of its own for e
      - 0 (196 tracks)
      - 0
      - 3,136,363
+   * - flow_run57
+     - ECO's third pass on flow_run56's routing, GDS
+     - -0.226
+     - -9.79
+     - +0.007
+     - 0 (196 tracks)
+     - 0
+     - 3,136,488
 
 Cell area is that of the placed standard cells up to flow_run9, and from flow_run10 on that of the routed design's standard cells (its design area less the macros). The twelve macros add 983,603 um2 in every run, in a core of 2,596.80 by 1,731.24 um (4,495,684 um2) and a die of 2,641.92 by 1,761.48 um.
 
@@ -582,9 +590,9 @@ flow_run1 to flow_run3 were repaired against constraints that had lost the shado
 .. image:: placed_flow_run15.png
    :alt: placed layout of flow_run15, core 0 in the west half and core 1 in the east half
 
-The records are flow_run1.rst (first synthesis and placement at full size), flow_run2.rst (slew limit and reset buffers taken out), flow_run3.rst (reset trees built by location), flow_run4.rst (constraints kept through the scan swap, and cells by unit), flow_run5.rst (scan chains stitched after global placement), flow_run6.rst (regions dissolved after global placement, SRAM capture registers at the pins), flow_run7.rst (clock tree, shadow phase and first routing), flow_run8.rst (shadow copies padded on their own branch, the ECO and the sign-off command's timing groups) flow_run9.rst (layer RC table scaled to extraction), flow_run10.rst (frozen outline, diodes at the SRAM inputs, the first CI dry run of the routed flow), flow_run11.rst (estimates from the extraction rules, chain 14 budgeted on its edge, the sign-off command's timing groups), flow_run12.rst (setup repair at placement, hold padding on short branches, three ways of the ECO), flow_run13.rst (flow_run13 and flow_run14: where the hold padding puts its cells) flow_run15.rst (the first whole sign-off run) and flow_run16.rst (first layout of the revised error sample, with its three loops), flow_run17.rst (release 1.0 from a clean checkout, and its whole sign-off run), flow_run18.rst (shallow clock trees and padded shadow gate enables, and the ECO's harm), flow_run19.rst (synthesis with layout margins, longer hold padding, an ECO that leaves the routed layout in place, the error sample's loop, and the whole sign-off run) flow_run20.rst (hold padding from the start of each short path, reverted) flow_run21.rst (more synthesis margin on the detection paths, which moved the error sample's miss to its write paths, and more setup room for the hold padding) flow_run22.rst (more setup room for the hold padding alone: setup better, hold worse, not adopted), flow_run23.rst (two RTL forms of the error sample judged at placement), flow_run24.rst (hold padding of several paths of each pin a round, reverted), flow_run25.rst (cache writes stopped through the bit mask and the sample at the last gate of every write, the ECO's fanout split and sizing, and the whole sign-off run), flow_run26.rst (more room for the ECO's hold cells, not adopted), flow_run27.rst (the padding before the general hold repair, not adopted) and flow_run28.rst (flow_run25 rebuilt from an empty build folder with the same figures, the shortest delay cells taken out for setup in the ECO, and a trial of moving hold delay off shared trunks, not adopted), flow_run29.rst (the stopped flag's path read cell by cell: synthesis folds the restore selection into the execute stage's result select; two trials against it, the stage register's data input kept as a net and weak cells on near-missing paths sized up behind the tree, neither adopted), flow_run30.rst (the restore flags timed within 5.0 ns in synthesis, with form B: setup -1.092 ns, not adopted) flow_run31.rst (sixty rounds of padding on short branches, with form B: hold -0.105 ns, setup TNS worse, not adopted) flow_run32.rst (the cores' regions 80 um into the strip between the halves, which met the placement utilization bound and improved hold, with setup 0.42 ns worse after the ECO, not adopted), flow_run33.rst (the rollback flags' trunks kept out of the general hold repair: the trunk delay left the stopped flag's paths, but the padding moved onto the execute stage's long paths into the shadow check bits; setup -0.477 ns after the ECO, not adopted), flow_run34.rst (synthesis with the plan's 0.3 ns setup budget for the shadow check bits: sign-off setup -0.186 ns and hold -0.165 ns at 35 ends, but the RC correlation missed on Metal3, not adopted), flow_run35.rst (the same with the RC table's occupancy measured again: every layer within 1.5% of extraction, setup -0.426 ns after the ECO, not adopted), flow_run36.rst (flow_run36 to flow_run43: the ECO moves a delay cell onto the one short input of its driver that needs it, finds room for its new cells by sliding rows and in place of delay cells that hold no longer needs, and runs twice; flow_run35's design then reads -0.275 ns setup and -0.100 ns hold after the ECO, better than flow_run28's on both, so the synthesis budget and the occupancy were taken up) and flow_run44.rst (flow_run44 to flow_run46: the cores' regions 80, 100 and 85 um into the strip with the new ECO; flow_run46 meets the placement utilization bound with hold after the ECO at -0.023 ns and setup at -0.267 ns, adopted; flow_run47 and flow_run48, pins taken off buffered trunks in the ECO, not adopted; flow_run46's and flow_run49's whole sign-off runs; flow_run49 and flow_run50, flow_run46 with its input buffers put back by the ECO) and flow_run51.rst (flow_run51 to flow_run55: the ECO's hold cells moved back along their path to free room, the write gates clocked one buffer later, not adopted, and the tree stage's setup margin of 0.2 ns, adopted; flow_run55's whole sign-off) and flow_run56.rst (the instruction cache's sweep start mended and laid out from synthesis, with its whole sign-off; the design of record).
+The records are flow_run1.rst (first synthesis and placement at full size), flow_run2.rst (slew limit and reset buffers taken out), flow_run3.rst (reset trees built by location), flow_run4.rst (constraints kept through the scan swap, and cells by unit), flow_run5.rst (scan chains stitched after global placement), flow_run6.rst (regions dissolved after global placement, SRAM capture registers at the pins), flow_run7.rst (clock tree, shadow phase and first routing), flow_run8.rst (shadow copies padded on their own branch, the ECO and the sign-off command's timing groups) flow_run9.rst (layer RC table scaled to extraction), flow_run10.rst (frozen outline, diodes at the SRAM inputs, the first CI dry run of the routed flow), flow_run11.rst (estimates from the extraction rules, chain 14 budgeted on its edge, the sign-off command's timing groups), flow_run12.rst (setup repair at placement, hold padding on short branches, three ways of the ECO), flow_run13.rst (flow_run13 and flow_run14: where the hold padding puts its cells) flow_run15.rst (the first whole sign-off run) and flow_run16.rst (first layout of the revised error sample, with its three loops), flow_run17.rst (release 1.0 from a clean checkout, and its whole sign-off run), flow_run18.rst (shallow clock trees and padded shadow gate enables, and the ECO's harm), flow_run19.rst (synthesis with layout margins, longer hold padding, an ECO that leaves the routed layout in place, the error sample's loop, and the whole sign-off run) flow_run20.rst (hold padding from the start of each short path, reverted) flow_run21.rst (more synthesis margin on the detection paths, which moved the error sample's miss to its write paths, and more setup room for the hold padding) flow_run22.rst (more setup room for the hold padding alone: setup better, hold worse, not adopted), flow_run23.rst (two RTL forms of the error sample judged at placement), flow_run24.rst (hold padding of several paths of each pin a round, reverted), flow_run25.rst (cache writes stopped through the bit mask and the sample at the last gate of every write, the ECO's fanout split and sizing, and the whole sign-off run), flow_run26.rst (more room for the ECO's hold cells, not adopted), flow_run27.rst (the padding before the general hold repair, not adopted) and flow_run28.rst (flow_run25 rebuilt from an empty build folder with the same figures, the shortest delay cells taken out for setup in the ECO, and a trial of moving hold delay off shared trunks, not adopted), flow_run29.rst (the stopped flag's path read cell by cell: synthesis folds the restore selection into the execute stage's result select; two trials against it, the stage register's data input kept as a net and weak cells on near-missing paths sized up behind the tree, neither adopted), flow_run30.rst (the restore flags timed within 5.0 ns in synthesis, with form B: setup -1.092 ns, not adopted) flow_run31.rst (sixty rounds of padding on short branches, with form B: hold -0.105 ns, setup TNS worse, not adopted) flow_run32.rst (the cores' regions 80 um into the strip between the halves, which met the placement utilization bound and improved hold, with setup 0.42 ns worse after the ECO, not adopted), flow_run33.rst (the rollback flags' trunks kept out of the general hold repair: the trunk delay left the stopped flag's paths, but the padding moved onto the execute stage's long paths into the shadow check bits; setup -0.477 ns after the ECO, not adopted), flow_run34.rst (synthesis with the plan's 0.3 ns setup budget for the shadow check bits: sign-off setup -0.186 ns and hold -0.165 ns at 35 ends, but the RC correlation missed on Metal3, not adopted), flow_run35.rst (the same with the RC table's occupancy measured again: every layer within 1.5% of extraction, setup -0.426 ns after the ECO, not adopted), flow_run36.rst (flow_run36 to flow_run43: the ECO moves a delay cell onto the one short input of its driver that needs it, finds room for its new cells by sliding rows and in place of delay cells that hold no longer needs, and runs twice; flow_run35's design then reads -0.275 ns setup and -0.100 ns hold after the ECO, better than flow_run28's on both, so the synthesis budget and the occupancy were taken up) and flow_run44.rst (flow_run44 to flow_run46: the cores' regions 80, 100 and 85 um into the strip with the new ECO; flow_run46 meets the placement utilization bound with hold after the ECO at -0.023 ns and setup at -0.267 ns, adopted; flow_run47 and flow_run48, pins taken off buffered trunks in the ECO, not adopted; flow_run46's and flow_run49's whole sign-off runs; flow_run49 and flow_run50, flow_run46 with its input buffers put back by the ECO) and flow_run51.rst (flow_run51 to flow_run55: the ECO's hold cells moved back along their path to free room, the write gates clocked one buffer later, not adopted, and the tree stage's setup margin of 0.2 ns, adopted; flow_run55's whole sign-off) flow_run56.rst (the instruction cache's sweep start mended and laid out from synthesis, with its whole sign-off) and flow_run57.rst (a third ECO pass on the sign-off's own parasitics, with its trials on flow_run56's routing and its whole sign-off; the design of record).
 
-No routed run meets setup. Up to flow_run10 the place and route tool estimated wires from a layer RC table that gave 8 to 26% less capacitance than extraction, so the routed design was up to 0.9 ns slower than the repairs had seen; from flow_run11 on its estimates follow the extraction rules, and routed setup is about half. From flow_run12 on, setup is repaired at placement and hold is padded on the short branches of the shadow copies' paths. flow_run15 missed setup by 0.66 ns and fast-corner hold by 0.14 ns after its ECO by the project's extraction; its whole sign-off run is in flow_run15.rst. The design of record is now flow_run56, which misses setup by 0.226 ns at 446 ends and fast-corner hold by 0.068 ns at 8 ends in its whole sign-off run (flow_run56.rst); flow_run55, before the instruction cache's change, missed them by 0.151 ns at 145 ends and 0.041 ns at 4 ends (flow_run51.rst). These misses are open.
+No routed run meets setup. Up to flow_run10 the place and route tool estimated wires from a layer RC table that gave 8 to 26% less capacitance than extraction, so the routed design was up to 0.9 ns slower than the repairs had seen; from flow_run11 on its estimates follow the extraction rules, and routed setup is about half. From flow_run12 on, setup is repaired at placement and hold is padded on the short branches of the shadow copies' paths. flow_run15 missed setup by 0.66 ns and fast-corner hold by 0.14 ns after its ECO by the project's extraction; its whole sign-off run is in flow_run15.rst. The design of record is flow_run57, which misses setup by 0.125 ns at 145 ends and meets hold in its whole sign-off run (flow_run57.rst); flow_run55, before the instruction cache's change, missed them by 0.151 ns at 145 ends and 0.041 ns at 4 ends (flow_run51.rst). The setup miss is open.
 
-.. image:: routed_flow_run56.png
-   :alt: routed layout of flow_run56 after the ECO, the design of record, with each core's region 85 um into the strip between the halves
+.. image:: routed_flow_run57.png
+   :alt: routed layout of flow_run57 after the ECO, the design of record, with each core's region 85 um into the strip between the halves
