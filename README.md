@@ -74,7 +74,7 @@ The project needs OpenROAD-flow-scripts with the `ihp-sg13g2` platform in `$FLOW
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command that CI runs: bench, coverage and mutants beside the flow at full size through routing and the ECO, whose last pass waits for the sign-off command's extraction; then the flow gate, the early sign-off and every own check side by side, each first on its bad input (a dry run from a fresh clone of commit 71b70fd with an empty build and home is below) |
+| `make ci` | the test command that CI runs: bench, coverage and mutants beside the flow at full size through routing and the ECO, whose last pass waits for the sign-off command's extraction; then the flow gate, the early sign-off and every own check side by side, each first on its bad input (`.ci/run` from a fresh clone of commit 71b70fd with an empty build and home: 1 h 32 min on 8 threads of this machine, about 40 min of it the sign-off's extraction for the ECO's last pass, largest process 3.1 GB; its flow rebuilt flow_run57 with the same ECO report and design area) |
 | `make bench` | the testbench on the RTL, as the sign-off command runs it |
 | `make eco` | synthesis, floorplan, placement, clock tree, routing and the ECO stage, whose last pass reads the sign-off command's extraction of the routed design (`signoff run ... --only parasitics`, about 40 minutes) |
 | `make handoff` | the routed database, GDS, LEF, DEF, Liberty and SPEF at each corner, netlist, SDC of both modes and the technology set-up into `build/handoff/`, each read back in a fresh session |
